@@ -1,0 +1,438 @@
+Interface
+=========
+
+This is what is seen at the ports and registers of ``tarnow_pse``. Function
+and number formats are in :doc:`specification`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 127.5 MHz
+   * - ``clk_axi``
+     - in
+     - 1
+     -
+     - east
+     - AXI4-Lite clock, ``clk_core`` divided by two, rising edges aligned
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - north
+     - fabric clock, 100 MHz, asynchronous to both
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``rst_axi_n``
+     - in
+     - 1
+     - async
+     - east
+     - AXI4-Lite reset, active low
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - async
+     - north
+     - pass-through reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - north
+     - sample beat valid (no ready)
+   * - ``smp_sol``
+     - in
+     - 1
+     - ``clk_core``
+     - north
+     - first beat of a surface line
+   * - ``smp_data``
+     - in
+     - 96
+     - ``clk_core``
+     - north
+     - eight 12-bit samples of one light, pixel ``8 (j mod 128) + t`` in bits ``[12t+11:12t]``
+   * - ``na_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - south
+     - normal and albedo valid
+   * - ``na_sol``
+     - out
+     - 1
+     - ``clk_core``
+     - south
+     - pixel 0 of a line
+   * - ``na_data``
+     - out
+     - 48
+     - ``clk_core``
+     - south
+     - nx [11:0], ny [23:12], nz [35:24], albedo [47:36]
+   * - ``ct_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - south
+     - curvature and texture valid
+   * - ``ct_sol``
+     - out
+     - 1
+     - ``clk_core``
+     - south
+     - column 0 of a line
+   * - ``ct_data``
+     - out
+     - 32
+     - ``clk_core``
+     - south
+     - curvature [15:0], texture [30:16], flag [31]
+   * - ``s_axil_awaddr``
+     - in
+     - 16
+     - ``clk_axi``
+     - east
+     - write address (bytes, bits [1:0] ignored)
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1, 1
+     - ``clk_axi``
+     - east
+     - write address handshake
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``clk_axi``
+     - east
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``clk_axi``
+     - east
+     - byte strobes; a byte without its strobe is not written
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1, 1
+     - ``clk_axi``
+     - east
+     - write data handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - ``clk_axi``
+     - east
+     - OKAY (0) or SLVERR (2)
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1, 1
+     - ``clk_axi``
+     - east
+     - write response handshake
+   * - ``s_axil_araddr``
+     - in
+     - 16
+     - ``clk_axi``
+     - east
+     - read address
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1, 1
+     - ``clk_axi``
+     - east
+     - read address handshake
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``clk_axi``
+     - east
+     - read data, 0 with SLVERR
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - ``clk_axi``
+     - east
+     - OKAY (0) or SLVERR (2)
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1, 1
+     - ``clk_axi``
+     - east
+     - read response handshake
+   * - ``pt_in``
+     - in
+     - 144
+     - ``clk_fab``
+     - west
+     - inspection-result bus in
+   * - ``pt_out``
+     - out
+     - 144
+     - ``clk_fab``
+     - east
+     - the same bus, two cycles later, ``pt_out[i]`` level with ``pt_in[i]``
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - scan mode, resets bypass their synchronizers
+   * - ``test_se``
+     - in
+     - 1
+     - static in each mode
+     - south
+     - scan enable, opens every clock gate
+   * - ``test_si``, ``test_so``
+     - in, out
+     - 16, 16
+     - per chain
+     - south
+     - scan chain ends; ``test_so`` is 0 until the chains are stitched
+   * - ``test_mbist_en``
+     - in
+     - 1
+     - async
+     - south
+     - starts memory BIST, synchronized into ``clk_core``
+   * - ``test_mbist_done``, ``test_mbist_fail``
+     - out
+     - 1, 1
+     - ``clk_core``
+     - south
+     - BIST finished, some macro failed
+
+Port budgets and electrical environment
+---------------------------------------
+
+The budgets count from the mean arrival of each clock at the block's
+registers. Every input is driven by an ``sg13g2_buf_4`` (the clocks by an
+``sg13g2_buf_8``) and every output drives 20 fF, which covers the chip's
+wire to its neighbour and one gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+   * - samples
+     - ``clk_core``
+     - 3.5
+     -
+   * - normal and albedo, curvature and texture
+     - ``clk_core``
+     -
+     - 3.1
+   * - AXI4-Lite
+     - ``clk_axi``
+     - 7.8
+     - 7.8
+   * - pass-through
+     - ``clk_fab``
+     - 4.0
+     - 4.5
+
+``clk_axi`` must reach its port within 0.2 ns of ``clk_core``, early or
+late. The paths between the two domains inside the block are timed with
+that skew on top of the clock uncertainty.
+
+Sample stream
+-------------
+
+The stream has no backpressure. Line framing, the bank mapping and the
+exact cycles from the last beat of a line to its outputs are given in
+:doc:`specification`.
+
+After ``rst_core_n`` rises, RUN is clear, so no beat is taken until a
+write sets it. A beat can be taken at the third ``clk_core`` edge after the
+handshake edge of the write that sets RUN, and not before.
+
+Normal and albedo stream
+------------------------
+
+One beat per pixel, in pixel order, ``na_sol`` with pixel 0. There is no
+backpressure. An invalid pixel leaves as all zeros.
+
+Curvature and texture stream
+----------------------------
+
+One beat per pixel of line ``n-1``, 24 cycles after the beat of the same
+column of line ``n`` on the ``na`` stream, ``ct_sol`` with column 0.
+
+AXI4-Lite slave
+---------------
+
+The slave takes one transfer at a time. While it is idle, the core is out
+of reset and no response is owed, it samples the valid inputs at each
+``clk_axi`` edge:
+
+- with ``s_axil_awvalid`` and ``s_axil_wvalid`` both high, it raises
+  ``s_axil_awready`` and ``s_axil_wready`` for one cycle, and both
+  handshakes happen at the next edge;
+- otherwise, with ``s_axil_arvalid`` high, it raises ``s_axil_arready`` for
+  one cycle.
+
+A write waiting for its data, or a read and a write offered together, is
+therefore answered write first. The response (``s_axil_bvalid`` or
+``s_axil_rvalid``) rises with the third ``clk_axi`` edge after the handshake
+edge, for every address and every outcome, and falls at the edge at which
+its ready is high. The slave samples the valids again from the edge after
+that.
+
+Resets and the AXI4-Lite port
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - what the port does
+   * - ``rst_axi_n`` low
+     - ready and valid outputs are 0. A transfer that the core has taken
+       completes inside the core.
+   * - ``rst_axi_n`` rises before ``clk_axi`` edge A1
+     - valids are first sampled at A3, so the first handshake is at A4.
+   * - ``rst_core_n`` low
+     - no ready rises. A handshake that was already offered goes through,
+       and that transfer and any owed response complete with SLVERR and no
+       effect.
+   * - ``rst_core_n`` rises before ``clk_core`` edge C1
+     - the core is ready from C3. Valids are first sampled at the first
+       ``clk_axi`` edge after C3, and the handshake is at the next one.
+
+Register map
+------------
+
+Byte addresses; every register is 32 bits, and unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - CTRL
+     - rw
+     - 0
+     - [0] RUN
+   * - 0x0004
+     - STATUS
+     - ro
+     - 1
+     - [0] DRAINED, [1] BIST_ACTIVE, [2] BIST_DONE, [3] BIST_FAIL, [5:4] LINE_COUNT
+   * - 0x0008
+     - SHADOW_LEVEL
+     - rw, stopped
+     - 0
+     - [11:0]
+   * - 0x000C
+     - SAT_LEVEL
+     - rw, stopped
+     - 0xFFF
+     - [11:0]
+   * - 0x0010
+     - T_SHADOW
+     - rw, stopped
+     - 0xFFF
+     - [11:0]
+   * - 0x0014
+     - T_SPEC
+     - rw, stopped
+     - 0xFFF
+     - [11:0]
+   * - 0x0018
+     - NZ_FLOOR
+     - rw, stopped
+     - 0
+     - [11:0], two's complement
+   * - 0x001C
+     - LINE_ERRORS
+     - ro
+     - 0
+     - [15:0] short lines, [31:16] extra beats, each saturating at 0xFFFF
+   * - 0x0020
+     - BIST_FAIL_MAP
+     - ro
+     - 0
+     - [21:0], one bit a macro
+   * - 0x0100 + 16 i + 4 c
+     - LIGHT_i_c
+     - rw, stopped
+     - 0
+     - [11:0], two's complement, light i (0 to 7), component c (0 to 2)
+   * - 0x8000 + 0x2000 k + 32 row + 4 w
+     - TABLE_k
+     - rw, stopped
+     - none
+     - coefficients ``3w``, ``3w+1``, ``3w+2`` of the row in [9:0], [19:10], [29:20]
+
+``rw, stopped`` means that a write is performed, and a table read
+answered, only while RUN is clear, DRAINED is set and BIST is not active.
+Otherwise the transfer ends with SLVERR and changes nothing, and a read
+returns 0. Registers other than tables read back at any time. A write to
+any table copy's window writes that row and word of all three copies, and
+a read returns the named copy. Coefficient ``j`` of a row is ``P[j/8][j mod
+8]``.
+
+Writes to STATUS, LINE_ERRORS or BIST_FAIL_MAP, transfers to unmapped
+addresses, and a write to CTRL while BIST is active, end with SLVERR and no
+effect. A write that sets RUN from 0 clears the line count. The counters and
+the fail map are cleared only by the core reset, and the fail map also when
+BIST starts.
+
+The fail-map bits are: 0 to 7 the sample banks ``u_sbank0`` to ``u_sbank7``,
+8 and 9 the gradient banks, 10 to 13 table copy 0, 14 to 17 copy 1, 18 to
+21 copy 2.
+
+DRAINED is set when RUN is clear, no line is being read, and no pixel is in
+the fit, normalisation or surface pipelines. A line whose curvature is
+still owed does not count, since that curvature never leaves after a stop.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - configuration write or table read while lines stream
+     - SLVERR, no change, the stream is unaffected
+   * - table write
+     - all three copies take the same row and word in one cycle
+   * - read and write offered together
+     - write first
+   * - core reset with a transfer owed
+     - SLVERR, no effect
+   * - AXI reset alone during a write
+     - the write is lost before the core takes it, or lands whole after
+   * - BIST entry during streaming
+     - RUN clears, the open line is abandoned, pixels in flight are dropped
+   * - configuration during BIST
+     - SLVERR, no change
+   * - beat with ``smp_sol`` while a line is open
+     - the open line is abandoned, the new one starts
