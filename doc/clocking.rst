@@ -1,0 +1,92 @@
+Clocks and resets
+=================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period (ns)
+     - use
+   * - ``clk_core``
+     - ``clk_core``, north
+     - 7.843
+     - datapath, banks, tables, registers, memory BIST
+   * - ``clk_axi``
+     - ``clk_axi``, east
+     - 15.686
+     - AXI4-Lite slave
+   * - ``clk_fab``
+     - ``clk_fab``, north
+     - 10.0
+     - pass-through only
+
+The chip divides ``clk_axi`` by two from the core clock, with rising edges
+aligned, so the two are timed as related clocks and the paths between them
+have one core period. ``clk_axi`` must reach its port within 0.2 ns of
+``clk_core``. Inside the block the crossing paths carry that skew as extra
+uncertainty, early and late, for setup and hold, because a port-level timing
+model of the block does not show them to the chip.
+
+``clk_fab`` is asynchronous to both. Nothing crosses into or out of it but
+the reset synchronizer and its own scan chain.
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5%
+derates early and late on cells and nets.
+
+Crossing between the core and the AXI4-Lite slave
+-------------------------------------------------
+
+The slave registers a transfer and raises a request flag. The core samples
+the flag at every edge and, when it is set, captures flag, address, data and
+strobes in the same cycle. It performs the access and raises ``done`` with
+the response at the third edge after the capture. The slave samples ``done``
+and the response on its own edges, drops the request, and the core drops
+``done`` when it sees the request low.
+
+The request flag and the response registers are reset synchronously from
+their own domain's synchronized reset, so a reset of one domain changes
+them only at that domain's clock edges, which the other domain samples on a
+timed path. The address and data registers of the slave have no reset, so an
+AXI reset alone can neither clear part of an address under a core edge nor
+start a transfer. A core reset clears ``link_up``, which makes the slave end
+an owed transfer with SLVERR and hold off new ones until the core is back.
+
+Resets
+------
+
+Each domain has an active-low reset port, asserted asynchronously and
+released through a two-flop synchronizer on its own clock. In scan mode
+(``test_mode`` high) the synchronizers are bypassed, so that scan can
+control every reset. What each reset does at the ports is given in
+:doc:`specification` and :doc:`interface`.
+
+Clock tree
+----------
+
+``clk_core`` enters north at the middle, between the two middle supply
+taps. Its trunk from the pin to the first buffer tier is routed at twice
+the layer's minimum width by a non-default rule, because the lifetime
+current of the trunk is not checked wire by wire. The macros are clocked
+from a shallower branch, 0.75 to 1.0 ns ahead of the flops at the slow
+corner. Their register-driven inputs (A_DIN, A_BM) need about 1.0 ns of hold
+at the slow corner against 0.35 ns of flop clock-to-output, and the early
+clock also widens the read window of the 512x64 macros (6.42 ns
+clock-to-output). The one-cycle path from the worst-sample selection to a
+table's address pins then has about 7.4 ns, less the address setup.
+
+``clk_fab`` also enters north at the middle and is balanced between the two
+pass-through stages at the west and east macro columns. ``clk_axi`` enters
+east next to the AXI4-Lite pins.
+
+Clock gating
+------------
+
+Every clock gate is an ``sg13g2_slgcp_1`` behind ``pse_clock_gate``, with
+its test enable on ``test_se``. Each pipeline section is gated by the valid
+bit of the stage that loads it, register groups by their write enables, and
+the pin-side data registers of each macro by the read strobe of the cycle
+before, functional or BIST. Valid bits run on the free clock.

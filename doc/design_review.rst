@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, in
+three passes (ordinary operation; limits, errors and mode changes; budgets),
+and once more later by reading the plan and the requirements. Each row
+below is a fault shown with a worked case, the change made, and the test or
+run that covers it. A test named ``test=NAME`` is a run of the top-level
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Every table macro is read on every cycle while lines stream, so a
+       table write or read-back either waits without bound or takes a pixel's
+       read; a row written over eight transfers is half old in between; a
+       core reset during a read-back left RVALID never coming.
+     - medium
+     - RUN bit and DRAINED status; configuration only while stopped and
+       drained, else SLVERR at once with no change; every transfer answered
+       at a fixed cycle; one cut off by a core reset ends with SLVERR.
+     - ``test=config_stream``, ``test=resets``
+   * - R2
+     - With mask 0x0F and light 1 specular, "at least four remain" forbade
+       the rejection to three; with light 5 already masked and r5 = -505, the
+       masked sample was chosen and light 3's highlight stayed.
+     - medium
+     - Candidates are the samples in the current mask, and a rejection needs
+       at least four in the mask.
+     - ``test=reject``
+   * - R3
+     - An invalid pixel gives p = -0/0 and an 85-degree pixel p = 11.4,
+       which spoil up to nine curvature and texture outputs.
+     - medium
+     - p and q saturate; an invalid or low-nz pixel is stored as p = q = 0
+       with a flag, and every output whose window holds it is flagged.
+     - ``test=grazing``
+   * - R4
+     - One refit pass removes seven cycles, not eight.
+     - medium
+     - The specification gives 27 cycles for one pass.
+     - The refit count is 2 in this build, so no run at 1 exists; the count
+       of 1 was synthesized only.
+   * - R5
+     - Abutted copies bury the west copy's AXI4-Lite pins, since neither copy
+       can be mirrored.
+     - medium
+     - The chip keeps an 80 um channel between the copies, and the
+       pass-through wire across it has 1.2 ns.
+     - The floorplan check holds every pin to its edge; the integration
+       notes give the channel and the 1.2 ns.
+   * - R6
+     - One march over 512-word and 256-word macros fails good 256-word
+       memories at address 256, or leaves half of each 512-word one untested.
+     - medium
+     - 512 addresses; the 256x64 macros take no access or comparison while
+       address bit 8 is set.
+     - ``test=mbist`` on RTL and on the routed netlist; a run with a stuck
+       bit at word 300 of a sample bank and word 200 of a table macro.
+   * - R7
+     - BIST compared against registers gated by functional valid bits, and
+       ``test_mbist_en`` changed A_BIST_EN in the same cycle as accesses.
+     - medium
+     - The BIST read strobe also opens the pin-side register's gate;
+       ``test_mbist_en`` is synchronized; an idle cycle on each side of
+       every A_BIST_EN change.
+     - ``test=mbist`` entering and leaving mid-workload, with an assertion
+       in each SRAM wrapper.
+   * - R8
+     - An AXI reset alone just before a core edge cleared the address bits at
+       different moments, so a part-cleared address could be written.
+     - medium
+     - Only the request flag is reset, synchronously in its own domain; the
+       core captures request, address and data in one cycle.
+     - ``test=axi_reset``; a netlist query of the ``clk_axi`` flops with a
+       reset that feed the core.
+   * - R9
+     - For the first two lines after a reset the gradient banks hold random
+       or old lines, so about 2,048 curvature words differ between runs.
+     - medium
+     - A line count since the start; no curvature during line 0, and line 0
+       stands in for the missing line above.
+     - ``test=first_lines``, also on gate-level starts.
+   * - R10
+     - 40 um macro channels give about 130 tracks against about 190 nets at
+       their mouths.
+     - medium
+     - 80 um channels with soft blockages; the buses cross on Metal5 over
+       the far part of a sample bank.
+     - Global route of the first placed netlist, with the overflow at each
+       channel mouth in the run table.
+   * - R11
+     - Register-driven SRAM inputs miss hold by about 0.7 ns at the slow
+       corner, which repair would fill with 1,000 to 2,500 delay cells.
+     - medium
+     - Macros clocked 0.75 to 1.0 ns early from a shallower branch; the
+       rejection is a parallel comparison to fit the shorter cycle.
+     - After clock tree synthesis, the hold report on every macro input pin
+       at slow and fast, and the number of hold cells added, in the run
+       table.
+   * - S1
+     - After a stop and restart, or after BIST, the line count was still 2,
+       so curvature of the first new line used old lines or march data.
+     - medium
+     - The line count is cleared by a write that sets RUN from 0 and at the
+       end of BIST, as well as by the core reset.
+     - ``test=first_lines`` (stop, reload, restart) and ``test=mbist``.
+   * - S2
+     - The skew between the ``clk_core`` and ``clk_axi`` ports had no
+       budget; 0.4 ns of late ``clk_axi`` breaks hold on the crossing paths,
+       which a port-level model of the block does not show.
+     - medium
+     - At most 0.2 ns of skew between the ports, in the integration notes;
+       the crossing paths carry it as extra uncertainty for setup and hold.
+     - Sign-off timing in every mode at the slow and fast corners.
+   * - S3
+     - An asynchronous reset of one domain could change the request flag or
+       a response register just before the other domain's edge.
+     - medium
+     - Every register that the other domain samples is reset synchronously
+       from its own domain's synchronized reset.
+     - ``test=axi_reset`` and ``test=resets``; the crossings check of
+       sign-off.
+   * - S4
+     - Table writes during memory BIST returned OKAY but were lost, and a
+       RUN bit left set resumed streaming with march data in the tables.
+     - medium
+     - SLVERR for configuration from BIST entry until the functional ports
+       are back; BIST entry clears RUN; tables must be reloaded.
+     - ``test=mbist``.
