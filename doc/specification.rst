@@ -177,7 +177,7 @@ the unit normal and the albedo:
    A   = min(((m >> 6) * y1) >> (34 - h), 4095)
 
 The seed table has 48 entries for indices 16 to 63:
-``SEED[j] = floor(4096 / sqrt((j + 0.5) / 16) + 0.5)``, from 4034 at
+``SEED[j] = floor(4096 / sqrt((j + 0.5) / 16) + 0.5)``, from 4033 at
 ``j = 16`` to 2056 at ``j = 63``. ``sat12`` clamps to -2048 to 2047. An
 invalid pixel, or one with ``s = 0``, leaves with ``n = 0`` and ``A = 0``.
 The normal is accurate to about two units of its last bit, which is enough
@@ -233,12 +233,15 @@ column 1023, and line ``y-1`` of the first line after a start is line ``y``.
 When ``F`` is set, the output carries ``K = 0``, ``T = 0`` and the flag.
 
 ``ct_data`` holds ``K`` in bits [15:0], ``T`` in bits [30:16] and ``F`` in
-bit 31.
+bit 31. ``K`` lies within -4092 to 4092 and ``T`` within 0 to 2044, so bits
+[15:13] repeat the sign and bits [30:27] are 0.
 
 A line count, which stops at 2, keeps lines from before a start out of the
 curvature. It is cleared by the core reset, by every write that sets RUN
-from 0 to 1, and at the end of memory BIST. Line ``y`` is the first line
-after a start when the count is 0 as it is received; its curvature leaves
+from 0 to 1, and at the end of memory BIST. A line counts as received when
+its pixel 0 reaches the surface unit, and it is the first line after a start
+when the count is 0 at that cycle (a clear in the same cycle counts). A line
+already in the unit when the count is cleared finishes as it began; its curvature leaves
 while the next line is processed, using line ``y`` as the line above. No
 curvature leaves while the first line after a start is processed. The
 curvature of the last line before a stop never leaves.
@@ -331,9 +334,9 @@ follows one cycle later.
    * - 4
      - coefficients registered at the pins of copy 0
    * - 5 to 7
-     - fit 0: products, compression, final add (g0)
+     - fit 0: products and partial sums, final add, g0 registered
    * - 8 to 9
-     - residuals of fit 0
+     - residuals of fit 0: dot products, then residuals and excess
    * - 10
      - worst-sample rejection, mask 1 captured by copy 1
    * - 11 to 14

@@ -3,7 +3,7 @@ Units
 
 The top ``tarnow_pse`` holds the units below and the 22 SRAM wrappers, and
 wires them with plain assignments. Every unit of the core domain takes
-``clk_core``, the synchronized core reset ``rst_n`` (active low) and
+``clk_core`` on its port ``clk``, the synchronized core reset ``rst_n`` (active low) and
 ``test_se``, which every clock gate passes to its cell. Edges in this page
 count as in the pipeline table of :doc:`specification`.
 
@@ -120,7 +120,11 @@ Surface unit
 ``pse_surface`` takes the ``na`` output register (``na_valid``, ``na_sol``,
 ``na_data``, ``na_flag``), ``nz_floor``, ``line_clear`` (one cycle: RUN set
 from 0, or the end of BIST) and ``flush``. It drives the functional ports of
-``u_gbank0`` and ``u_gbank1``, reads their ``q``, and gives ``ct_valid``,
+``u_gbank0`` and ``u_gbank1`` (``gbank0_men`` or ``gbank1_men``, ``_wen``, ``_ren``,
+``_addr[8:0]``, ``_din[63:0]``, ``_bm[63:0]``, each from a flop) and reads
+their ``q`` (``gbank0_q[63:0]``, ``gbank1_q[63:0]``). Both banks read word ``w`` at the edge
+``t + 8``, where ``t`` loads the ``na`` register with pixel ``2w``, and the
+bank of line ``n-2`` is written at ``t + 9``. It gives ``ct_valid``,
 ``ct_sol``, ``ct_data[31:0]`` from its output register, loaded 24 edges after
 the ``na`` beat of the same column of the next line, with ``busy`` and
 ``line_count[1:0]``.
