@@ -309,14 +309,15 @@ Resets and the AXI4-Lite port
    * - event
      - what the port does
    * - ``rst_axi_n`` low
-     - ready and valid outputs are 0. A transfer that the core has taken
+     - ready and valid outputs are 0 from the first ``clk_axi`` edge on. A transfer that the core has taken
        completes inside the core.
    * - ``rst_axi_n`` rises before ``clk_axi`` edge A1
      - valids are first sampled at A3, so the first handshake is at A4.
    * - ``rst_core_n`` low
      - no ready rises. A handshake that was already offered goes through,
-       and that transfer and any owed response complete with SLVERR and no
-       effect.
+       and that transfer and any owed response complete with SLVERR. A
+       register write has no effect; a table write that reached the macros
+       before the reset may have landed.
    * - ``rst_core_n`` rises before ``clk_core`` edge C1
      - the core is ready from C3. Valids are first sampled at the first
        ``clk_axi`` edge after C3, and the handshake is at the next one.
@@ -399,8 +400,9 @@ a read returns the named copy. Coefficient ``j`` of a row is ``P[j/8][j mod
 8]``.
 
 Writes to STATUS, LINE_ERRORS or BIST_FAIL_MAP, transfers to unmapped
-addresses, and a write to CTRL while BIST is active, end with SLVERR and no
-effect. A write that sets RUN from 0 clears the line count. The counters and
+addresses, and a write to CTRL while BIST is active (including one taken at
+the entry edge), end with SLVERR and no effect. With a refit count of 1 the
+window of copy 2 is unmapped and fail-map bits 18 to 21 read 0. A write that sets RUN from 0 clears the line count. The counters and
 the fail map are cleared only by the core reset, and the fail map also when
 BIST starts.
 
@@ -408,8 +410,9 @@ The fail-map bits are: 0 to 7 the sample banks ``u_sbank0`` to ``u_sbank7``,
 8 and 9 the gradient banks, 10 to 13 table copy 0, 14 to 17 copy 1, 18 to
 21 copy 2.
 
-DRAINED is set when RUN is clear, no line is being read, and no pixel is in
-the fit, normalisation or surface pipelines. A line whose curvature is
+DRAINED is set when RUN is clear, no beat is left in the sample writer, no
+line is being read, and no pixel is in the fit, normalisation or surface
+pipelines. A line whose curvature is
 still owed does not count, since that curvature never leaves after a stop.
 
 Where requests meet

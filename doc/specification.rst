@@ -420,11 +420,19 @@ no access and no comparison while address bit 8 is set. Every read is
 compared, one cycle later, in the same pin-side data register that the
 function uses. A mismatch sets the macro's bit in the fail map.
 
-At the end ``test_mbist_done`` rises, and ``test_mbist_fail`` is the OR of
+Counting from the edge T0 at which the synchronized ``test_mbist_en`` is
+first seen high, BIST_ACTIVE and the flush take effect at T0, the last
+functional access is at T1, ``A_BIST_EN`` is set at T2, and the first BIST
+access is at T4. An open line is abandoned and counts as a short line, and a
+line that completes at entry is not read out.
+
+At the end, five edges after the last read, ``test_mbist_done`` rises, and ``test_mbist_fail`` is the OR of
 the fail map. Both stay until ``test_mbist_en`` falls. The controller then
 leaves one idle cycle, clears ``A_BIST_EN``, and leaves another idle cycle
-before functional accesses resume. The fail map stays readable until the
-next BIST or core reset. The line count is cleared at the end of BIST.
+before functional accesses resume. The exit mirrors the entry. The fail map stays readable until the
+next BIST or core reset. The line count is cleared at the end of BIST. A core
+reset during BIST ends it at once, without the idle cycles, and leaves the
+macro contents undefined.
 
 Pass-through
 ------------

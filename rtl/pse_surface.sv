@@ -277,8 +277,16 @@ module pse_surface (
 
   pse_clock_gate u_output_gate (.clk(clk), .enable(delayed_valid & ~flush), .test_se(test_se), .gclk(output_clk));
 
+  // the sol bit is reset so that no control output is unknown after reset
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ct_sol <= 1'b0;
+    end else begin
+      ct_sol <= delayed_data[25];
+    end
+  end
+
   always_ff @(posedge output_clk) begin
-    ct_sol <= delayed_data[25];
     ct_data <= {delayed_data[24], 4'd0, delayed_data[23:13], {3{delayed_data[12]}}, delayed_data[12:0]};
   end
 

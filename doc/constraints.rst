@@ -1,0 +1,238 @@
+Constraints
+===========
+
+The block is signed off in three modes, each with its own SDC file in
+``constraints/``: ``tarnow_pse_func.sdc``, ``tarnow_pse_shift.sdc`` and
+``tarnow_pse_mbist.sdc``. A mode file creates the clocks and sets the case
+analysis of its mode, then sources ``tarnow_pse_common.sdc``, which holds
+the uncertainty, derates, drivers, loads, port budgets and exceptions that
+all modes share. Implementation reads a fourth file,
+``tarnow_pse_flow.sdc``, described at the end of this page. Every file is
+read from the project's root, because the mode files source the common file
+by a path relative to it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period, func and mbist (ns)
+     - period, shift (ns)
+     - setup uncertainty (ns)
+     - hold uncertainty (ns)
+   * - ``clk_core``
+     - ``clk_core``
+     - 7.843
+     - 40.0
+     - 0.235 (shift 1.2)
+     - 0.05
+   * - ``clk_axi``
+     - ``clk_axi``
+     - 15.686
+     - 40.0
+     - 0.471 (shift 1.2)
+     - 0.05
+   * - ``clk_fab``
+     - ``clk_fab``
+     - 10.0
+     - 40.0
+     - 0.3 (shift 1.2)
+     - 0.05
+
+Setup uncertainty is 3% of each clock's period, computed from the period in
+the SDC, so the shift mode gets its own value. Timing is derated by 5%
+early and late on cells and nets. Once the clock tree is built
+(``::clock_tree_built`` set to 1), every clock is propagated.
+
+``clk_axi`` is defined on its own port with rising edges at the same times
+as ``clk_core``, and the two are timed together. A transfer from the slave
+to the core is therefore captured one core period after it is launched, and
+so is a response from the core to the slave, which is launched at the core
+edge between two ``clk_axi`` edges. No multicycle path is used.
+
+The chip delivers ``clk_axi`` within 0.2 ns of ``clk_core``, early or late,
+and the block's timing views do not show the paths between the two domains,
+so the block must absorb that skew itself. Both directions of the crossing
+carry an inter-clock uncertainty of the slower clock's setup uncertainty
+plus 0.2 ns, and of 0.05 plus 0.2 ns for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup (ns)
+     - hold (ns)
+   * - ``clk_core`` to ``clk_axi`` and back, func and mbist
+     - 0.671
+     - 0.25
+   * - the same, shift
+     - 1.4
+     - 0.25
+
+``clk_fab`` is asynchronous to both other clocks. No path joins it to them,
+because only the reset synchronizer and its own scan chain touch it, so no
+exception separates the clocks. A path that appears between them later is
+timed against the two periods and shows as a violation instead of being
+hidden by a clock group.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``test_mode``
+     - ``test_se``
+     - ``test_mbist_en``
+   * - ``func``
+     - functional periods
+     - 0
+     - 0
+     - 0
+   * - ``shift``
+     - every clock at 40 ns
+     - 1
+     - 1
+     - 0
+   * - ``mbist``
+     - functional periods
+     - 0
+     - 0
+     - 1
+
+In ``shift`` every flop takes its scan input, every clock gate is open and
+the port resets reach the flops around their synchronizers. In ``mbist``
+the march runs, so the BIST ports of the macros and the comparators are
+timed at speed.
+
+Port budgets
+------------
+
+Port delays count from the mean arrival of the port's clock at its
+registers. The SDC takes the clock and, after the tree is built, a
+reference pin from ``at_mean_arrival`` of the sign-off helper
+(``/opt/signoff/sdc.tcl``), so the budgets follow the tree without measured
+latencies typed into the file. The same budgets apply in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input, max and min (ns)
+     - output, max and min (ns)
+   * - samples
+     - ``smp_valid``, ``smp_sol``, ``smp_data``
+     - ``clk_core``
+     - 3.5, 0
+     -
+   * - normal and albedo, curvature and texture
+     - ``na_*``, ``ct_*``
+     - ``clk_core``
+     -
+     - 3.1, 0
+   * - AXI4-Lite
+     - ``s_axil_*``
+     - ``clk_axi``
+     - 7.8, 0
+     - 7.8, 0
+   * - pass-through
+     - ``pt_in``, ``pt_out``
+     - ``clk_fab``
+     - 4.0, 0
+     - 4.5, 0
+   * - BIST status
+     - ``test_mbist_done``, ``test_mbist_fail``
+     - ``clk_core``
+     -
+     - 3.1, 0
+   * - scan chain ends
+     - ``test_si``, ``test_so``
+     - the chain's clock
+     - 40% of the period, 0
+     - 40% of the period, 0
+
+The specification gives no budget for the BIST status or the scan chain
+ends. The BIST status outputs take the stream budget of the other
+``clk_core`` outputs. Each scan end gets 40% of its clock's period, which is
+16 ns in shift and leaves a functional-mode path from a chain's last flop to
+its port about 4.5 ns within the core period. Chains 0 to 13 run on
+``clk_core``, chain 14 on ``clk_axi`` and chain 15 on ``clk_fab``, and
+``test_si[i]`` and ``test_so[i]`` take the clock of chain ``i``.
+
+Drivers and loads
+-----------------
+
+Every input but the clocks is driven by an ``sg13g2_buf_4``, the clocks by
+an ``sg13g2_buf_8``, and every output drives 20 fF. The driving cells are
+named without a library, so each corner takes its own view of them.
+
+Asynchronous inputs and exceptions
+----------------------------------
+
+The three resets are asserted asynchronously and released through two-flop
+synchronizers, so their ports have no input delay. Each is bounded instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - from
+     - reason
+   * - ``set_max_delay 4.0 -ignore_clock_latency``
+     - ``rst_core_n``, ``rst_axi_n``, ``rst_fab_n``
+     - the wire and buffer delay from the port is bounded, and nothing
+       else of an asynchronous input is timed
+   * - ``set_false_path -hold``
+     - the same
+     - release goes through a synchronizer, so hold and removal do not
+       apply
+
+The bound of 4.0 ns is about half the core period. An assertion then
+reaches the first stage of every synchronizer within one core cycle. In
+shift the bound also covers the reset tree, which then reaches every flop
+of its domain through the bypass, and it leaves more than 30 ns of the
+40 ns period unused. Removal is not checked in shift, so the tester must
+change a reset only while the clocks are stopped.
+
+``test_mbist_en`` is held constant by case analysis in every mode, as the
+mode table requires, so it starts no path at sign-off and carries no
+exception there. An exception on it would match no path. Its bound is set
+in the implementation constraints below. No exception lies between two
+registers of one clock, and there is no multicycle path.
+
+Each case analysis and each exception has its reason in a comment directly
+above it in the SDC.
+
+Implementation constraints
+--------------------------
+
+``tarnow_pse_flow.sdc`` is the file for synthesis, placement and routing.
+It creates the functional clocks and sources the common file, but sets no
+case analysis, so that the shift paths and the reset bypass are built and
+repaired at the functional periods, which are tighter than the shift
+period. ``test_mode``, ``test_se`` and ``test_mbist_en`` are static in every
+mode and reach all three domains. They get an input delay of 0 ns on
+``clk_core``, so that no endpoint they reach is left unconstrained, and the
+same ``set_max_delay 4.0 -ignore_clock_latency`` and ``set_false_path
+-hold`` as the resets, which override the clock relation towards
+``clk_axi`` and ``clk_fab``.
+
+The flow reads the file before the clock tree with ideal clocks. It sources
+the file again after clock tree synthesis, with ``::clock_tree_built`` set
+to 1, which propagates the clocks and moves every port budget onto the
+mean clock arrival before timing repair.
+
+Sign-off settings
+-----------------
+
+The locked limits give the port budgets of the functional and BIST modes.
+The sign-off configuration adds the drivers and loads above, the same
+budgets for the shift mode, and the budgets of the BIST status and scan
+chain ends, so that every port is held to a stated value in every mode.
