@@ -41,7 +41,8 @@ the function.
 
 Instances: ``u_sbank0`` to ``u_sbank7``, ``u_gbank0``, ``u_gbank1``,
 ``u_table0_0`` to ``u_table0_3``, ``u_table1_0`` to ``u_table1_3``,
-``u_table2_0`` to ``u_table2_3``.
+``u_table2_0`` to ``u_table2_3``. Copy 2 sits in the generate block
+``g_copy2``, which a refit count of 1 removes.
 
 Small wrappers
 --------------
@@ -66,7 +67,9 @@ filled), ``line_open``, and the short-line and extra-beat counts.
 banks of that set at E + 4 + 2a, and from their ``q`` restores the light
 order into the sample register (edge 2 for the even pixel, 3 for the odd).
 It gives ``pix_valid``, ``pix_sol`` and ``pix_samples[95:0]`` (light ``i``
-in bits ``[12i+11:12i]``), and ``busy``.
+in bits ``[12i+11:12i]``), and ``busy``. The functional ports of the sample
+banks are muxed here: the reader takes the writer's enables and addresses
+and drives the banks.
 
 Pixel pipeline
 --------------
@@ -142,7 +145,8 @@ not at all.
 ``pse_regs`` runs on ``clk_core``. It captures a request in one cycle,
 performs it, and raises ``done`` at the third edge after the capture. It
 holds CTRL, the levels, thresholds, light vectors and counters, and drives
-the configuration port of the tables (``cfg_tab_*``), which the top muxes
+the configuration port of the tables (``cfg_tab_*``, with
+``cfg_tab_select`` naming the macro of a row, and ``tab_q`` for read-back), which the top muxes
 onto the wrappers' functional ports while the engine is stopped and
 drained.
 
@@ -150,7 +154,9 @@ Memory BIST
 -----------
 
 ``pse_mbist`` takes the synchronized ``test_mbist_en``, drives the BIST
-ports of all 22 wrappers, compares their ``q`` one cycle after each read,
+ports of all 22 wrappers (``bist_men_small`` for the 256x64 ones, off while
+address bit 8 is set), compares their ``q`` (``mem_q[1407:0]`` in fail-map
+order) one cycle after each read,
 and gives ``bist_active`` (functional accesses stopped), ``bist_flush``
 (one cycle at entry), ``bist_end`` (one cycle at exit), ``fail_map[21:0]``,
 ``test_mbist_done`` and ``test_mbist_fail``.
