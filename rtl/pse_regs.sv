@@ -96,7 +96,9 @@ module pse_regs #(
   logic [31:0] read_next;
   logic [31:0] read_data;
   logic [29:0] table_word;
-  logic [29:0] table_strobe;
+  logic [29:0] table_word_q;
+  logic [3:0]  table_strobe_q;
+  logic        table_upper_q;
   logic [59:0] table_din;
   logic [59:0] table_bm;
   logic [11:0] light_word;
@@ -173,10 +175,6 @@ module pse_regs #(
   // table port, the macros take the access on the edge after the capture
   assign table_word = req_wdata[29:0];
 
-  for (genvar bit_index = 0; bit_index < 30; bit_index++) begin : g_strobe
-    assign table_strobe[bit_index] = req_wstrb[bit_index / 8];
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_tab_men <= 4'b0000;
@@ -191,12 +189,21 @@ module pse_regs #(
     end
   end
 
+  // one copy of the word and the strobes is registered and fanned out to both
+  // halves after the flops, so that few nets cross into the macro channels
   always_ff @(posedge capture_clk) begin
     cfg_tab_addr <= req_addr[12:5];
-    table_din <= {table_word, table_word};
-    table_bm <= req_addr[2] ? {table_strobe, 30'd0} : {30'd0, table_strobe};
+    table_word_q <= table_word;
+    table_strobe_q <= req_wstrb;
+    table_upper_q <= req_addr[2];
   end
 
+  for (genvar bit_index = 0; bit_index < 30; bit_index++) begin : g_lane
+    assign table_bm[bit_index] = table_strobe_q[bit_index / 8] & ~table_upper_q;
+    assign table_bm[bit_index + 30] = table_strobe_q[bit_index / 8] & table_upper_q;
+  end
+
+  assign table_din = {table_word_q, table_word_q};
   assign cfg_tab_din = {4'h0, table_din};
   assign cfg_tab_bm = {4'h0, table_bm};
 

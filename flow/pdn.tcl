@@ -1,0 +1,100 @@
+source [file join [file dirname [info script]] floorplan.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die_width [um [[$block getDieArea] dx]]
+
+# supply nets, SRAM array on VDD
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE
+
+# Metal1 rails
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+
+# TopMetal1 trunks under the supply taps, which sit with VDD at
+# (2k+1) W/10 - 30 um and VSS at (2k+1) W/10 + 30 um. A trunk is 40 um wide,
+# twice its tap, and runs down to the die edge at both ends. Stripe offsets
+# give the centre of the first strap from the core's corner.
+set period [expr {$die_width / 5}]
+set trunk_width 40.0
+add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_width -spacing [expr {60 - $trunk_width}] \
+  -pitch $period -offset [expr {$period / 2 - 30 - [um [$core xMin]]}] -starts_with POWER \
+  -extend_to_boundary
+
+# six pairs of finer TopMetal1 straps between neighbouring trunk pairs
+set fine_width 10.0
+set fine_spacing 10.0
+set fine_pairs 6
+set trunk_edge [expr {$period / 2 + 30 + $trunk_width / 2}]
+set slot [expr {($period - 60 - $trunk_width) / $fine_pairs}]
+for {set pair 0} {$pair < $fine_pairs} {incr pair} {
+  set centre [expr {$trunk_edge + ($pair + 0.5) * $slot - ($fine_width + $fine_spacing) / 2}]
+  add_pdn_stripe -grid core -layer TopMetal1 -width $fine_width -spacing $fine_spacing \
+    -pitch $period -offset [on_grid [expr {fmod($centre - [um [$core xMin]], $period)}]] -starts_with POWER
+}
+
+# Each rail-to-TopMetal1 stack is two cuts wide, because a rail carries
+# microamps and a full-width array under every strap would close Metal2 to
+# Metal5.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+
+# Metal5 straps spread the current sideways between the TopMetal1 straps.
+# They stand in a grid of their own, because the generator wants the rails
+# of a grid to reach its next layer up directly, which two east-west layers
+# never do. Each strap is centred on a rail of its own net, so that the rail
+# stacks of the other net pass it at a safe distance.
+set first_row [lindex [$block getRows] 0]
+set row_height [um [[$first_row getSite] getHeight]]
+set vdd_rail [expr {[$first_row getOrient] eq "R0" ? $row_height : 0.0}]
+set strap_width 5.0
+define_pdn_grid -name core_straps -voltage_domains CORE
+add_pdn_stripe -grid core_straps -layer Metal5 -width $strap_width -spacing [expr {3 * $row_height - $strap_width}] \
+  -pitch [expr {16 * $row_height}] -offset [expr {$vdd_rail + 8 * $row_height}] -starts_with POWER
+add_pdn_connect -grid core_straps -layers {Metal5 TopMetal1}
+
+# SRAM grids: Metal5 straps across the Metal4 supply pins, one pair along
+# the pin edge over the VDD! pins and one pair at the far edge over
+# VDDARRAY!. Over a sample bank the bus from the pins of that height runs
+# between the two. The grids take instance names as patterns, so each name
+# is matched whole.
+proc exact {name} {
+  regsub -all {[][\\.^$*+?(){}|]} $name {\\&} escaped
+  return "^$escaped\$"
+}
+set groups [dict create]
+foreach inst [dict values [plan_srams]] {
+  dict lappend groups "[[$inst getMaster] getName] [$inst getOrient]" $inst
+}
+set strap 5.0
+set strap_spacing 2.5
+set strap_pitch [expr {2 * ($strap + $strap_spacing)}]
+set near [expr {4.0 + $strap / 2}]
+set far [expr {$::plan(far_straps) - $strap / 2}]
+set index 0
+dict for {group insts} $groups {
+  lassign $group master orient
+  set height [um [[[lindex $insts 0] getMaster] getHeight]]
+  set grid sram_$index
+  incr index
+  define_pdn_grid -macro -name $grid -instances [lmap inst $insts {exact [$inst getName]}] -grid_over_boundary
+  if {$orient eq "R0"} {
+    foreach offset [list $near [expr {$height - $far}]] {
+      add_pdn_stripe -grid $grid -layer Metal5 -width $strap -spacing $strap_spacing -pitch $strap_pitch \
+        -offset $offset -number_of_straps 1 -starts_with POWER
+    }
+  } else {
+    foreach offset [list [expr {$far - $strap_pitch / 2}] [expr {$height - $near - $strap_pitch / 2}]] {
+      add_pdn_stripe -grid $grid -layer Metal5 -width $strap -spacing $strap_spacing -pitch $strap_pitch \
+        -offset $offset -number_of_straps 1 -starts_with GROUND
+    }
+  }
+  add_pdn_connect -grid $grid -layers {Metal4 Metal5}
+  add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
+}
