@@ -48,10 +48,11 @@ early and late on cells and nets. Once the clock tree is built
 (``::clock_tree_built`` set to 1), every clock is propagated.
 
 ``clk_axi`` is defined on its own port with rising edges at the same times
-as ``clk_core``, and the two are timed together. A transfer from the slave
-to the core is therefore captured one core period after it is launched, and
-so is a response from the core to the slave, which is launched at the core
-edge between two ``clk_axi`` edges. No multicycle path is used.
+as ``clk_core``, and the two are timed together. A path from the slave to
+the core is captured one core period after it is launched. A path from the
+core to the slave is timed from the core edge that falls between two
+``clk_axi`` edges, so it has one core period too. No multicycle path is
+used.
 
 The chip delivers ``clk_axi`` within 0.2 ns of ``clk_core``, early or late,
 and the block's timing views do not show the paths between the two domains,
@@ -115,9 +116,9 @@ Port budgets
 
 Port delays count from the mean arrival of the port's clock at its
 registers. The SDC takes the clock and, after the tree is built, a
-reference pin from ``at_mean_arrival`` of the sign-off helper
-(``/opt/signoff/sdc.tcl``), so the budgets follow the tree without measured
-latencies typed into the file. The same budgets apply in every mode.
+reference pin from ``at_mean_arrival``, one of the sign-off command's SDC
+procedures (``/opt/signoff/sdc.tcl``). The budgets then follow the tree
+without measured latencies typed into the file. The same budgets apply in every mode.
 
 .. list-table::
    :header-rows: 1

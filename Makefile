@@ -1,0 +1,207 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.ONESHELL:
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+TOP := tarnow_pse
+THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+RESET_PORTS := rst_core_n rst_axi_n rst_fab_n
+
+BUILD := build
+SYNTH_DIR ?= $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+FLOW_WORK := $(CURDIR)/$(BUILD)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results
+FLOW_CONFIG ?= flow/config.mk
+DESIGN_JSON ?= design.json
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# the refit count stays at the default of the RTL unless given here
+REFITS ?=
+
+# kit views, slow corner
+KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+TECH_LEF := $(KIT_DIR)/lef/sg13g2_tech.lef
+
+# sources, as design.json lists them
+design_field = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)")).get("$(1)") or []; \
+  v = [f"{k}={x}" for k, x in v.items()] if isinstance(v, dict) else v; print(" ".join(v))' 2>/dev/null)
+RTL_FILES := $(call design_field,files)
+RTL_INCLUDES := $(call design_field,inc)
+RTL_DEFINES := $(call design_field,defines)
+
+FLOW_SDC := constraints/$(TOP)_flow.sdc
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/$(TOP)_common.sdc
+
+include tools/tools.mk
+
+# Each stage is keyed on a hash of the content of its inputs and of the
+# commands that build it, so a stage is redone when and only when these change.
+content_key = $(firstword $(shell { cat $(sort $(1)) /dev/null; printf '%s\n' '$(2)'; } | sha256sum | cut -c1-16))
+
+SYNTH_PARAMETERS := $(if $(REFITS),REFITS=$(REFITS))
+SYNTH_COMMAND := $(call SYNTHESIZE,$(SYNTH_DIR),$(SYNTH_DIR)/files.f,$(SYNTH_PARAMETERS))
+SYNTH_KEY := $(call content_key,$(DESIGN_JSON) $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))) \
+  tools/synth.tcl $(FLOW_SDC_FILES),$(RTL_FILES) $(SYNTH_COMMAND) $(SYNTH_TOOL_VERSION))
+SYNTH_STAMP := $(SYNTH_DIR)/.done-$(SYNTH_KEY)
+
+FLOW_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+  RESULTS_DIR=$(FLOW_RESULTS) LOG_DIR=$(FLOW_WORK)/logs REPORTS_DIR=$(FLOW_WORK)/reports \
+  OBJECTS_DIR=$(FLOW_WORK)/objects NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/$(TOP).v SDC_FILE=$(CURDIR)/$(SYNTH_DIR)/$(TOP).sdc \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+LAYOUT_KEY := $(call content_key,$(shell find $(dir $(FLOW_CONFIG)) -type f 2>/dev/null),$(SYNTH_KEY) \
+  $(FLOW_MAKE) $(FLOW_HOME) $(LAYOUT_TOOL_VERSION))
+stage_stamp = $(LAYOUT_DIR)/.$(1)-$(LAYOUT_KEY)
+
+# results of a stage and of every later one, which are removed before it runs
+flow_clean = cd $(FLOW_WORK) && rm -rf $(foreach folder,results logs reports,$(addprefix $(folder)/,$(1)))
+
+.PHONY: all synth counts floorplan place cts grt route gds signoff-early ci signoff clean
+
+all: signoff
+
+# synthesis
+synth: $(SYNTH_STAMP)
+
+$(SYNTH_STAMP):
+	test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	echo "synthesis of $(TOP) $(SYNTH_PARAMETERS) into $(SYNTH_DIR)"
+	if ! $(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1; then
+	  tail -40 $(SYNTH_DIR)/synth.log
+	  exit 1
+	fi
+	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
+	cp $(FLOW_SDC) $(SYNTH_DIR)/$(TOP).sdc
+	touch $@
+
+# cell counts at both refit counts
+counts: synth
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(BUILD)/synth-refits1 REFITS=1
+	for folder in $(SYNTH_DIR) $(BUILD)/synth-refits1; do
+	  $(call COUNT_CELLS,$$folder/$(TOP).v) > $$folder/$(TOP).counts.txt 2>/dev/null
+	  awk -v name=$$folder '$$3 == "cells" { all = $$1 } $$3 ~ /^sg13g2_(buf|tie)/ { spare += $$1 }
+	    END { printf "%s: %d cells, %d logic cells without buffers and ties\n", name, all, all - spare }' \
+	    $$folder/$(TOP).counts.txt
+	done
+
+# layout
+floorplan: $(call stage_stamp,floorplan)
+place: $(call stage_stamp,place)
+cts: $(call stage_stamp,cts)
+grt: $(call stage_stamp,grt)
+route: $(call stage_stamp,route)
+gds: $(call stage_stamp,gds)
+
+$(call stage_stamp,floorplan): | $(SYNTH_STAMP)
+	rm -rf $(FLOW_WORK) $(LAYOUT_DIR)
+	mkdir -p $(FLOW_RESULTS) $(LAYOUT_DIR)
+	cp $(SYNTH_DIR)/$(TOP).v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_DIR)/$(TOP).sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) $(FLOW_RESULTS)/1_synth.odb
+	$(FLOW_MAKE) do-floorplan
+	touch $@
+
+$(call stage_stamp,place): | $(call stage_stamp,floorplan)
+	($(call flow_clean,3_* 4_* 5_* 6_*))
+	rm -f $(LAYOUT_DIR)/placed.def
+	$(FLOW_MAKE) do-place
+	$(FLOW_MAKE) 3_place.odb.def
+	cp $(FLOW_RESULTS)/3_place.odb.def $(LAYOUT_DIR)/placed.def
+	touch $@
+
+$(call stage_stamp,cts): | $(call stage_stamp,place)
+	($(call flow_clean,4_* 5_* 6_*))
+	$(FLOW_MAKE) do-cts
+	touch $@
+
+$(call stage_stamp,grt): | $(call stage_stamp,cts)
+	($(call flow_clean,5_* 6_*))
+	$(FLOW_MAKE) do-grt
+	touch $@
+
+$(call stage_stamp,route): | $(call stage_stamp,grt)
+	($(call flow_clean,5_2_* 5_3_* 5_route* 6_*))
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(call stage_stamp,gds): | $(call stage_stamp,route)
+	($(call flow_clean,6_*))
+	rm -f $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds
+	cp $(FLOW_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
+	cp $(FLOW_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+	touch $@
+
+# sign-off
+EARLY_OUT := $(BUILD)/signoff/early
+
+signoff-early: place
+	$(SIGNOFF) --early $(LAYOUT_DIR)/placed.def --out $(EARLY_OUT)
+
+signoff: gds
+	$(SIGNOFF)
+
+# continuous integration: every step runs, and the run fails if any failed
+CI_DIR := $(BUILD)/ci
+
+ci:
+	@mkdir -p $(CI_DIR)
+	passed=0
+	failed=0
+	step() {
+	  local name=$$1
+	  shift
+	  echo "=== $$name: $$*"
+	  if "$$@" 2>&1 | tee $(CI_DIR)/$$name.log; then
+	    echo "--- $$name passed"
+	    passed=$$((passed + 1))
+	  else
+	    echo "--- $$name FAILED"
+	    failed=$$((failed + 1))
+	  fi
+	}
+	step function $(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	step flow $(MAKE) --no-print-directory grt
+	# the placed layout where the flow got that far, else the synthesized netlist
+	if [ -f $(LAYOUT_DIR)/placed.def ]; then
+	  step early $(SIGNOFF) --early $(LAYOUT_DIR)/placed.def --out $(EARLY_OUT)
+	else
+	  step early $(SIGNOFF) --early $(SYNTH_DIR)/$(TOP).v --out $(EARLY_OUT)
+	fi
+	step flow-logs $(MAKE) --no-print-directory flow-logs
+	if [ -f scripts/check_floorplan.py ]; then
+	  step floorplan-check python3 scripts/check_floorplan.py
+	fi
+	echo "ci: $$passed passed, $$failed failed"
+	[ $$failed -eq 0 ]
+
+# the tools' own messages on constraints, placement, macros and supplies
+.PHONY: flow-logs
+flow-logs:
+	@test -f $(SYNTH_DIR)/synth.log || { echo "no synthesis log"; exit 1; }
+	logs=$$(find $(FLOW_WORK)/logs $(FLOW_WORK)/reports -type f \( -name '*.log' -o -name '*.rpt' \) 2>/dev/null | sort)
+	test -n "$$logs" || { echo "no flow logs"; exit 1; }
+	status=0
+	grep -H $(SYNTH_LOG_ERRORS) $(SYNTH_DIR)/synth.log && status=1
+	grep -H $(FLOW_LOG_ERRORS) $$logs && status=1
+	if [ $$status -eq 0 ]; then
+	  echo "the synthesis log and $$(echo $$logs | wc -w) flow logs hold no such message"
+	fi
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/synth-refits1 $(BUILD)/flow $(BUILD)/layout $(BUILD)/signoff $(BUILD)/ci

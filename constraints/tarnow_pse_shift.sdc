@@ -1,0 +1,12 @@
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+create_clock -name clk_axi -period 40.0 [get_ports clk_axi]
+create_clock -name clk_fab -period 40.0 [get_ports clk_fab]
+
+# scan shift: port resets bypass their synchronizers
+set_case_analysis 1 [get_ports test_mode]
+# scan shift: every flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports test_se]
+# scan shift: memory BIST idle
+set_case_analysis 0 [get_ports test_mbist_en]
+
+source constraints/tarnow_pse_common.sdc
