@@ -86,7 +86,10 @@ foreach {clock first last outside} [list clk_core 0 13 $core_outside clk_axi 14 
 }
 
 # asynchronous inputs
-set async_bound 4.0
+# the shift mode sets a wider bound of its own before this file is read
+if {![info exists async_bound]} {
+  set async_bound 4.0
+}
 set async_inputs [get_ports {rst_core_n rst_axi_n rst_fab_n}]
 
 # The resets are asserted asynchronously and released through two-flop

@@ -9,4 +9,9 @@ set_case_analysis 1 [get_ports test_se]
 # scan shift: memory BIST idle
 set_case_analysis 0 [get_ports test_mbist_en]
 
+# In scan the port resets reach every flop through the bypass, and the tester
+# changes them only with the clocks stopped, so their bound is a quarter of
+# the shift period rather than half a core period.
+set async_bound 10.0
+
 source constraints/tarnow_pse_common.sdc

@@ -382,8 +382,10 @@ released through a two-flop synchronizer in that domain. In scan mode
    * - reset
      - effect
    * - ``rst_core_n``
-     - Clears RUN, every register and counter of the core domain, the line
-       count and every valid bit in flight. Beats are ignored. Table and bank
+     - Clears RUN, the configuration registers, the counters, the line
+       count and every valid and sol bit in flight, so ``na_valid``,
+       ``na_sol``, ``ct_valid`` and ``ct_sol`` are 0. Datapath registers, and
+       so ``na_data`` and ``ct_data``, are not reset and hold their values. Beats are ignored. Table and bank
        contents stay. An AXI4-Lite transfer that the core had accepted
        completes with SLVERR and has no effect.
    * - ``rst_axi_n``

@@ -394,7 +394,10 @@ def check_chains(check, design, masters, flops):
             problems.append(f"chain {index} on {sorted(clocks, key=str)}, not {clock}")
         if chain:
             kind, origin = source(chain[-1], "D")
-            if kind == "tie" or (kind == "port" and origin in ASYNCHRONOUS_INPUTS) or (kind == "flop" and domain.get(origin) != clock):
+            # a reset synchronizer's first stage has its data tied and its reset on the port
+            reset_kind, reset_origin = source(chain[-1], "RESET_B")
+            first_reset_stage = kind == "tie" and reset_kind == "port" and reset_origin in ASYNCHRONOUS_INPUTS
+            if first_reset_stage or (kind == "port" and origin in ASYNCHRONOUS_INPUTS) or (kind == "flop" and domain.get(origin) != clock):
                 problems.append(f"chain {index} ends on the synchronizer stage {chain[-1]}")
     missing = len(flops) - len(visited)
     check("scan chains", not problems and not missing,
