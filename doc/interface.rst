@@ -315,7 +315,10 @@ Resets and the AXI4-Lite port
      - valids are first sampled at A3, so the first handshake is at A4.
    * - ``rst_core_n`` low
      - no ready rises. A handshake that was already offered goes through,
-       and that transfer and any owed response complete with SLVERR. A
+       and that transfer and any owed response complete with SLVERR, unless
+       ``rst_core_n`` falls after the fifth ``clk_core`` edge from the
+       handshake, when the core has already answered and its response is
+       sent as it was. A
        register write has no effect; a table write that reached the macros
        before the reset may have landed.
    * - ``rst_core_n`` rises before ``clk_core`` edge C1
