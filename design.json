@@ -25,27 +25,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.843, "target_ns": 7.843},
-    {"port": "clk_axi", "period_ns": 15.686, "target_ns": 15.686},
-    {"port": "clk_fab", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.843,
+      "target_ns": 7.843
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 15.686,
+      "target_ns": 15.686
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_axi_n", "active": "low", "sync": false},
-    {"port": "rst_fab_n", "active": "low", "sync": false}
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_tarnow_pse",
-    "files": ["model/pse_model_pkg.sv", "tb/tb_tarnow_pse.sv"],
+    "files": [
+      "model/pse_model_pkg.sv",
+      "tb/pse_scene_pkg.sv",
+      "tb/tb_tarnow_pse.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=lines",
+      "+test=config_stream",
+      "+test=reject",
+      "+test=grazing",
+      "+test=first_lines",
+      "+test=axi_reset",
+      "+test=mbist",
+      "+test=tables"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pse_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tarnow_pse_func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tarnow_pse_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

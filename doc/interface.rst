@@ -293,8 +293,8 @@ of reset and no response is owed, it samples the valid inputs at each
 - otherwise, with ``s_axil_arvalid`` high, it raises ``s_axil_arready`` for
   one cycle.
 
-A write waiting for its data, or a read and a write offered together, is
-therefore answered write first. The response (``s_axil_bvalid`` or
+A read and a write offered together are therefore answered write first,
+while a write address that waits for its data lets a read go ahead. The response (``s_axil_bvalid`` or
 ``s_axil_rvalid``) rises with the third ``clk_axi`` edge after the handshake
 edge, for every address and every outcome, and falls at the edge at which
 its ready is high. The slave samples the valids again from the edge after

@@ -441,7 +441,9 @@ Pass-through
 
 The 144-bit inspection-result bus ``pt_in`` is registered twice on
 ``clk_fab`` and leaves on ``pt_out`` in the same bit order: ``pt_out``
-after a rising edge equals ``pt_in`` at the edge before. Nothing else of
+after a rising edge equals ``pt_in`` at the edge before. When ``rst_fab_n``
+rises before ``clk_fab`` edge F1, the first stage first loads at F3 (at F1
+in scan mode, where the synchronizer is bypassed). Nothing else of
 the block uses it.
 
 Modes

@@ -75,7 +75,7 @@ module pse_bank_reader (
   end
 
   write_read_apart: assert property (
-    @(posedge clk) !((|(wr_men & bank_ren)) === 1'b1)
+    @(posedge clk) disable iff (!rst_n) !((|(wr_men & bank_ren)) === 1'b1)
   );
 
   // read data stages, the q registers load one edge after the read
