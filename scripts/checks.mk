@@ -38,7 +38,7 @@ TRUNK_WIDTH_FACTOR := 2
 # line, so the summary never counts it as passed.
 checks_step = timeout $(CHECKS_TIMEOUT) $(2) > $(1) 2>&1 || echo "FAIL: ended with status $$?" >> $(1)
 
-CHECKS := check-xprop check-scan check-bist-netlist check-latency-netlist check-em check-trunk
+CHECKS := check-xprop check-scan check-bist-netlist check-latency-netlist check-axi-resets check-em check-trunk
 
 .PHONY: checks checks-netlist checks-cases $(CHECKS)
 
@@ -108,6 +108,10 @@ check-latency-netlist: checks-netlist
 	@$(call checks_step,$(CHECKS_DIR)/latency-netlist.log,$(call CHECKS_SIMULATE, \
 	  $(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_NETLIST) tests/checks_tb.sv,tb_checks,+test=latency))
 	python3 scripts/check_summary.py $(CHECKS_DIR)/netlist.log $(CHECKS_DIR)/latency-netlist.log
+
+# no clk_axi flop with an asynchronous reset feeds the core, on the netlist
+check-axi-resets: checks-netlist
+	@python3 scripts/check_axi_resets.py $(CHECKS_NETLIST)
 
 # supply current density of the sign-off run's grid currents
 check-em:
