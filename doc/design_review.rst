@@ -62,8 +62,9 @@ testbench.
      - medium
      - 512 addresses; the 256x64 macros take no access or comparison while
        address bit 8 is set.
-     - ``test=mbist`` on RTL and on the routed netlist; a run with a stuck
-       bit at word 300 of a sample bank and word 200 of a table macro.
+     - ``test=mbist`` on RTL; ``make check-bist-netlist`` on the netlist,
+       with a stuck bit at word 300 of ``u_sbank3`` and word 200 of
+       ``u_table1_2``, which flags exactly those two.
    * - R7
      - BIST compared against registers gated by functional valid bits, and
        ``test_mbist_en`` changed A_BIST_EN in the same cycle as accesses.
@@ -79,15 +80,16 @@ testbench.
      - medium
      - Only the request flag is reset, synchronously in its own domain; the
        core captures request, address and data in one cycle.
-     - ``test=axi_reset``; a netlist query of the ``clk_axi`` flops with a
-       reset that feed the core.
+     - ``test=axi_reset``; ``make check-axi-resets``, a netlist query of the
+       ``clk_axi`` flops with an asynchronous reset that feed the core.
    * - R9
      - For the first two lines after a reset the gradient banks hold random
        or old lines, so about 2,048 curvature words differ between runs.
      - medium
      - A line count since the start; no curvature during line 0, and line 0
        stands in for the missing line above.
-     - ``test=first_lines``, also on gate-level starts.
+     - ``test=first_lines``, on RTL and, in sign-off's gate-level
+       simulation, from random starts.
    * - R10
      - 40 um macro channels give about 130 tracks against about 190 nets at
        their mouths.
@@ -126,8 +128,8 @@ testbench.
      - medium
      - Every register that the other domain samples is reset synchronously
        from its own domain's synchronized reset.
-     - ``test=axi_reset`` and ``test=resets``; the crossings check of
-       sign-off.
+     - ``test=axi_reset``, ``test=resets`` and ``make check-axi-resets``;
+       the crossings check of sign-off.
    * - S4
      - Table writes during memory BIST returned OKAY but were lost, and a
        RUN bit left set resumed streaming with march data in the tables.
