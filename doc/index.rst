@@ -13,3 +13,4 @@ Tarnow-PSE
    constraints
    integration
    design_review
+   verification

@@ -1,0 +1,130 @@
+Verification
+============
+
+The block is verified by a self-checking testbench against a bit-exact
+reference model, both written from :doc:`specification` and
+:doc:`interface`, by the sign-off command's checks on the RTL, the
+netlists and the layout, and by a few checks of the project's own for what
+that command does not measure.
+
+Reference model
+---------------
+
+``model/pse_model_pkg.sv`` computes every expected value: the first mask,
+the fit and both refit passes with the rejection rule, the normalisation
+with the seed table from its formula, gradients and the flag, curvature and
+texture with the border rules and the line count, and the pseudo-inverse
+table of each of the 256 masks (plain least squares over the mask's lights,
+quantized to the coefficient format, with filler values in the columns
+outside the mask so that a fit which reads them is caught).
+
+Testbench runs
+--------------
+
+``tb/tb_tarnow_pse.sv`` drives the ports with ``clk_core`` at the sign-off
+period, ``clk_axi`` divided from it with aligned rising edges, and
+``clk_fab`` asynchronous at 10 ns. Every output is checked in the cycle the
+specification gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``test=workload``
+     - The peak workload: a specular, high-texture scene that rejects in
+       both passes (4,492 of 5,120 valid pixels), one beat a cycle for five
+       lines, random pass-through data on every fabric cycle. Prints the
+       throughput, the odd pixel's latency and the pass-through latency.
+   * - ``test=resets``
+     - Each reset alone in mid-traffic, the first access after each, and
+       the core reset one to five cycles after a read's handshake.
+   * - ``test=lines``
+     - Short, long and gapped lines, beats outside a line, LINE_ERRORS.
+   * - ``test=config_stream``
+     - Table and threshold writes and table read-back while lines stream.
+   * - ``test=reject``
+     - The rejection cases of design review R2 and every mask population
+       from 3 to 8, with ties.
+   * - ``test=grazing``
+     - Invalid and 85-degree pixels in three lines, the nz floor.
+   * - ``test=first_lines``
+     - The first lines after a core reset, and after a stop, table reload
+       and restart.
+   * - ``test=axi_reset``
+     - The AXI reset alone during writes at every phase of the core clock.
+   * - ``test=mbist``
+     - BIST over all 22 macros, entry and exit mid-workload, configuration
+       refused during BIST, RUN cleared, tables reloaded afterwards.
+   * - ``test=tables``
+     - Load and read-back of each table copy, with byte strobes.
+
+All ten runs take about 23 s in the sign-off command's bench check. With a
+deliberately wrong bench (an output or a response expected one cycle late,
+or seed entry 16 set to 4034) the runs fail, which shows that the checks
+bite.
+
+Mutants and coverage
+--------------------
+
+Sign-off's mutant check catches 29 of 30 mutants over all modules and 14
+of 20 in control logic, against bars of 26 and 14, and coverage reaches
+98.4% of lines and 97.7% of branches. The survivors, each of which gets a
+better test, are listed by the check.
+
+The project's own checks
+------------------------
+
+``make checks`` runs them. Each prints its items and a last line of
+``N passed, M failed``, and a check that cannot run fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it shows
+     - seen to fail on
+   * - ``scripts/check_floorplan.py`` (in ``make ci``)
+     - outline and aspect, utilization, macro columns, orientations and
+       channels, pin sides and heights, supply taps, routing layers, scan
+       flops, chains and the scan-enable tree, on the placed design
+     - a macro turned to a forbidden orientation, ``pt_out[5]`` one track
+       off, ``TopMetal2`` as the top routing layer, a broken chain
+   * - ``check-xprop``
+     - no control output is unknown after each reset, four-state RTL
+       simulation
+     - ``s_axil_bvalid`` without its reset
+   * - ``check-scan``
+     - every chain shifts a pattern from ``test_si`` to ``test_so`` in
+       exactly its length, on the netlist with the chains
+     - a chain length off by one, a scan input tied low
+   * - ``check-bist-netlist``
+     - BIST passes all 22 macros on the netlist from unknown, all-ones and
+       random starts; a stuck bit at word 300 of ``u_sbank3`` and word 200
+       of ``u_table1_2`` is flagged in exactly those two fail-map bits
+     - the stuck-bit memories judged against a clean result
+   * - ``check-latency-netlist``
+     - the odd pixel leaves 34 cycles after its bank read and ``pt_out``
+       follows ``pt_in`` by two fabric cycles, on the netlist
+     - the RTL at a refit count of 1 (27 cycles)
+   * - ``check-axi-resets``
+     - no ``clk_axi`` flop with an asynchronous reset feeds the core
+       (design review R8)
+     - the request flag's reset tied to ``rst_axi_n``
+   * - ``check-em``
+     - supply current density at 1.25 times the peak currents against 60%
+       of the technology LEF's DC limits, every wire and via
+     - a hand-written case in ``tests/cases/em_over_limit``
+   * - ``check-trunk``
+     - the ``clk_core`` trunk at twice the layer's minimum width on every
+       segment
+     - ``tests/cases/trunk_min_width.def``
+
+Not covered
+-----------
+
+The netlist checks have run on the globally routed netlist only. The
+current-density and trunk checks need a routed layout, which does not exist
+yet. No run exercises a refit count of 1 in the testbench, since that count
+is not built. A core reset during BIST, which ends BIST without the idle
+cycles, is not simulated.
