@@ -294,9 +294,9 @@ of reset and no response is owed, it samples the valid inputs at each
   one cycle.
 
 A read and a write offered together are therefore answered write first,
-while a write address that waits for its data lets a read go ahead. The response (``s_axil_bvalid`` or
-``s_axil_rvalid``) rises with the third ``clk_axi`` edge after the handshake
-edge, for every address and every outcome, and falls at the edge at which
+while a write address that waits for its data lets a read go ahead. The core takes the transfer at the first ``clk_core`` edge after the
+handshake. The response (``s_axil_bvalid`` or ``s_axil_rvalid``) rises with
+the third ``clk_axi`` edge after the handshake edge, for every address and every outcome, and falls at the edge at which
 its ready is high. The slave samples the valids again from the edge after
 that.
 
@@ -322,8 +322,10 @@ Resets and the AXI4-Lite port
        register write has no effect; a table write that reached the macros
        before the reset may have landed.
    * - ``rst_core_n`` rises before ``clk_core`` edge C1
-     - the core is ready from C3. Valids are first sampled at the first
-       ``clk_axi`` edge after C3, and the handshake is at the next one.
+     - the core is ready from C3 (from C1 in scan mode, where the
+       synchronizer is bypassed). Valids are first sampled at the first
+       ``clk_axi`` edge after that, and the handshake is at the next one.
+       In scan mode a core reset pulse must span a ``clk_core`` edge.
 
 Register map
 ------------

@@ -423,7 +423,8 @@ compared, one cycle later, in the same pin-side data register that the
 function uses. A mismatch sets the macro's bit in the fail map.
 
 Counting from the edge T0 at which the synchronized ``test_mbist_en`` is
-first seen high, BIST_ACTIVE and the flush take effect at T0, the last
+first seen high (T0 is edge K + 2 when ``test_mbist_en`` rises before edge
+K), BIST_ACTIVE and the flush take effect at T0, the last
 functional access is at T1, ``A_BIST_EN`` is set at T2, and the first BIST
 access is at T4. An open line is abandoned and counts as a short line, and a
 line that completes at entry is not read out.
@@ -431,7 +432,11 @@ line that completes at entry is not read out.
 At the end, five edges after the last read, ``test_mbist_done`` rises, and ``test_mbist_fail`` is the OR of
 the fail map. Both stay until ``test_mbist_en`` falls. The controller then
 leaves one idle cycle, clears ``A_BIST_EN``, and leaves another idle cycle
-before functional accesses resume. The exit mirrors the entry. The fail map stays readable until the
+before functional accesses resume. The exit mirrors the entry. When ``test_mbist_en`` falls before
+``test_mbist_done``, the march stops after the access in progress and
+exits in the same way, the macros hold what the march wrote so far, and the
+fail map holds what it found so far. A configuration transfer that the core
+takes at T0 or later is refused as during BIST. The fail map stays readable until the
 next BIST or core reset. The line count is cleared at the end of BIST. A core
 reset during BIST ends it at once, without the idle cycles, and leaves the
 macro contents undefined.

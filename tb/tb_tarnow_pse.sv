@@ -303,6 +303,7 @@ module tb_tarnow_pse;
 
   samples_t line_samples [PIXELS];
   grad_line_t grad_current;
+  longint line_end_edge = -1;
 
   function automatic void complete_line(input longint last_edge);
     samples_t samples;
@@ -344,6 +345,7 @@ module tb_tarnow_pse;
     end
     if (lines_since_start < 2) lines_since_start++;
     lines_done++;
+    line_end_edge = last_edge;
   endfunction
 
   function automatic void abandon_line();
@@ -554,12 +556,18 @@ module tb_tarnow_pse;
     drop_outputs(core_edge, core_edge);
   endtask
 
-  // the core is ready from C3, and the slave samples at the first clk_axi edge after C3
+  // The core is ready from C3, or from C1 in scan mode, where the synchronizer
+  // is bypassed. The slave samples at the first clk_axi edge after that.
+  function automatic void set_core_ready();
+    longint ready = test_mode ? core_edge + 1 : core_edge + 3;
+    core_ready_from = ready + (ready % 2 == 1 ? 2 : 1);
+  endfunction
+
   task automatic release_core_reset();
     @(negedge clk_core);
     #1.3;
     rst_core_n = 1'b1;
-    core_ready_from = core_edge + 4 + ((core_edge + 3) % 2 == 1 ? 1 : 0);
+    set_core_ready();
   endtask
 
   task automatic assert_axi_reset();
@@ -1128,6 +1136,30 @@ module tb_tarnow_pse;
     return na_word(n, albedo);
   endfunction
 
+  // The pixel as it would leave if the first fit took the coefficients of
+  // another row, left at the pins of copy 0 by an earlier read.
+  function automatic bit [47:0] stale_first_fit_na(input samples_t samples, input int stale_row);
+    longint g [3];
+    residuals_t r;
+    residuals_t e;
+    bit [7:0] mask;
+    int worst;
+    longint s;
+    int n [3];
+    int albedo;
+    mask = first_mask(samples, target);
+    if (popcount(mask) < 3) return '0;
+    fit(mask, full_coefs[stale_row], samples, g);
+    for (int pass = 1; pass <= REFITS; pass++) begin
+      residuals(g, samples, target, r, e);
+      worst = rejected_light(mask, e);
+      if (worst >= 0) mask[worst] = 1'b0;
+      fit(mask, full_coefs[mask], samples, g);
+    end
+    normalize(g, s, n, albedo);
+    return na_word(n, albedo);
+  endfunction
+
   function automatic bit tie_in_pass(input samples_t samples, input int pass_wanted);
     pixel_t result = model_pixel(samples);
     longint g [3];
@@ -1332,6 +1364,36 @@ module tb_tarnow_pse;
     axi_loose = 1'b0;
     axi_write(T_SPEC, 32'h0000_0246);
     axi_read(T_SPEC);
+
+    // core reset alone in scan mode, with a read offered in the first cycle after it
+    assert_core_reset();
+    repeat (4) @(negedge clk_core);
+    fork
+      release_core_reset();
+      axi_read(T_SPEC);
+    join
+    axi_write(T_SPEC, 32'h0000_0135);
+
+    // A core reset pulse between two core edges, three edges after the
+    // handshake of a read. No edge samples it, and the read still ends with
+    // SLVERR while the configuration returns to its reset values.
+    fork
+      axi_transfer(1'b0, T_SPEC, '0, 4'h0, MODE_CUT, 0, result);
+      begin
+        handshake = axi_handshake_edge;
+        wait (axi_handshake_edge != handshake);
+        repeat (3) @(negedge clk_core);
+        #0.6;
+        rst_core_n = 1'b0;
+        reset_shadow();
+        lines_since_start = 0;
+        #1.5;
+        rst_core_n = 1'b1;
+        set_core_ready();
+      end
+    join
+    axi_read(T_SPEC);
+    axi_read(CTRL);
     repeat (10) @(negedge clk_fab);
     test_mode = 1'b0;
   endtask
@@ -1437,6 +1499,45 @@ module tb_tarnow_pse;
     axi_read(T_SHADOW);
     axi_read(T_SPEC);
     axi_read(light_address(2, 0));
+
+    // A stop whose handshake falls within two edges of the last beat of a
+    // line. The line is complete and must leave whole, so the tables stay with
+    // the pixels until it has drained. A read-back of another row first leaves
+    // other coefficients at the pins of copy 0.
+    begin
+      int other_row = -1;
+      int best = 0;
+      for (int row = 255; row >= 0 && best < 3; row--)
+        if (row_loaded(row) && row != 8'h18) begin
+          int changed = 0;
+          for (int x = 0; x < 3; x++)
+            if (stale_first_fit_na(scene[1][x], row) != model_pixel(scene[1][x]).na) changed++;
+          if (changed > best) begin
+            best = changed;
+            other_row = row;
+          end
+        end
+      if (best < 3) report_error($sformatf("bench: stale coefficients change only %0d of pixels 0 to 2", best));
+      for (int w = 0; w < 8; w += 2) axi_read(table_address(0, other_row, w));
+    end
+    fork
+      axi_write(CTRL, 32'h1);
+      begin
+        wait_run_start();
+        send_line(1);
+        idle(1);
+      end
+      begin
+        wait (run_bit && line_open && line_beats == PIXELS - 4);
+        axi_write(CTRL, 32'h0);
+        if (axi_handshake_edge < line_end_edge - 2 || axi_handshake_edge > line_end_edge + 2)
+          report_error($sformatf("bench: stop handshake at edge %0d, last beat at %0d", axi_handshake_edge,
+                                 line_end_edge));
+      end
+    join
+    wait_drained();
+    wait_outputs();
+    check_status(expected_status());
   endtask
 
   // Directed pixels for the rejection rule. Each is searched for with the
@@ -1736,14 +1837,18 @@ module tb_tarnow_pse;
       for (int w = 0; w < 8; w++) axi_read(table_address(copy, 8'hA5, w));
   endtask
 
+  longint bist_entry_edge = NEVER;
+
   // BIST entry clears RUN and drops the open line and the pixels in flight.
   // test_mbist_en passes a synchronizer, so outputs due in the few edges after
-  // it may or may not appear.
+  // it may or may not appear. It is sampled at the next core edge and seen
+  // through the synchronizer two edges later, at T0.
   task automatic enter_bist();
     longint entry;
     #2.2;
     test_mbist_en = 1'b1;
     entry = core_edge;
+    bist_entry_edge = entry + 3;
     bist_phase = 1'b1;
     bist_stop = 1'b1;
     line_open = 1'b0;
@@ -1793,6 +1898,7 @@ module tb_tarnow_pse;
   endtask
 
   task automatic run_mbist();
+    int base;
     bit [31:0] status;
     bit [31:0] value;
     axi_result_t result;
@@ -1861,12 +1967,31 @@ module tb_tarnow_pse;
       expected_short = int'(counts[15:0]);
     end
 
+    // A second entry in mid-line, timed so that the flush meets an even column
+    // in the gradient stage where the first met an odd one. The bank read of
+    // that column must not fall next to the change of A_BIST_EN.
+    base = lines_done;
+    fork
+      run_lines(3, 3);
+      begin
+        wait (lines_done == base + 2);
+        repeat (501) @(negedge clk_core);
+        enter_bist();
+      end
+    join
+    wait_bist_done();
+    leave_bist();
+
     // Writes racing BIST entry: one answered OKAY was performed, one answered
-    // SLVERR was not, and RUN is clear after BIST whatever the answer.
-    for (int offset = 0; offset < 8; offset++) begin
-      bit [15:0] addr = (offset % 2 == 0) ? T_SPEC : CTRL;
-      bit [31:0] old_value = (offset % 2 == 0) ? reg_shadow[T_SPEC] : 32'h0;
-      bit [31:0] new_value = (offset % 2 == 0) ? old_value ^ 32'h0000_0A5A : 32'h1;
+    // SLVERR was not, and RUN is clear after BIST whatever the answer. The
+    // core takes a write at the first core edge after its handshake, and a
+    // CTRL write taken at T0 or later ends with SLVERR.
+    for (int trial = 0; trial < 16; trial++) begin
+      int offset = trial % 8;
+      bit ctrl = trial % 2 != trial / 8;
+      bit [15:0] addr = ctrl ? CTRL : T_SPEC;
+      bit [31:0] old_value = ctrl ? 32'h0 : reg_shadow[T_SPEC];
+      bit [31:0] new_value = ctrl ? 32'h1 : old_value ^ 32'h0000_0A5A;
       fork
         axi_transfer(1'b1, addr, new_value, 4'hF, MODE_FREE, 0, result);
         begin
@@ -1876,14 +2001,17 @@ module tb_tarnow_pse;
           enter_bist();
         end
       join
+      if (ctrl && result.resp !== (result.handshake + 1 >= bist_entry_edge ? SLVERR : OKAY))
+        report_error($sformatf("CTRL write taken at edge %0d, T0 at %0d, answered %0d", result.handshake + 1,
+                               bist_entry_edge, result.resp));
       wait_bist_done();
       leave_bist();
       axi_read_value(addr, value);
-      if (offset % 2 == 1 && value !== 32'h0)
+      if (ctrl && value !== 32'h0)
         report_error($sformatf("CTRL %08h after BIST", value));
-      if (offset % 2 == 0 && value !== (result.resp == OKAY ? new_value : old_value))
+      if (!ctrl && value !== (result.resp == OKAY ? new_value : old_value))
         report_error($sformatf("T_SPEC %08h after a write answered %0d", value, result.resp));
-      if (offset % 2 == 0) reg_shadow[T_SPEC] = value;
+      if (!ctrl) reg_shadow[T_SPEC] = value;
     end
     axi_read(BIST_FAIL_MAP);
     check_status(32'h1);
