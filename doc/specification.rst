@@ -435,8 +435,10 @@ leaves one idle cycle, clears ``A_BIST_EN``, and leaves another idle cycle
 before functional accesses resume. The exit mirrors the entry. When ``test_mbist_en`` falls before
 ``test_mbist_done``, the march stops after the access in progress and
 exits in the same way, the macros hold what the march wrote so far, and the
-fail map holds what it found so far. A configuration transfer that the core
-takes at T0 or later is refused as during BIST. The fail map stays readable until the
+fail map holds what it found so far. A CTRL write that the core takes at T0
+or later is refused. Other configuration taken exactly at T0 can be
+performed or refused, and its response says which; from T1 on it is
+refused. The fail map stays readable until the
 next BIST or core reset. The line count is cleared at the end of BIST. A core
 reset during BIST ends it at once, without the idle cycles, and leaves the
 macro contents undefined.
