@@ -60,9 +60,6 @@ module pse_mbist #(
   logic        check1;
   logic        check1_small;
   logic        expect1;
-  logic        check2;
-  logic        check2_small;
-  logic        expect2;
   logic [21:0] mismatch;
   logic [21:0] mismatch_held;
 
@@ -205,21 +202,30 @@ module pse_mbist #(
       check1 <= 1'b0;
       check1_small <= 1'b0;
       expect1 <= 1'b0;
-      check2 <= 1'b0;
-      check2_small <= 1'b0;
-      expect2 <= 1'b0;
     end else begin
       check1 <= bist_men & bist_ren;
       check1_small <= bist_men_small & bist_ren;
       expect1 <= pattern;
-      check2 <= check1;
-      check2_small <= check1_small;
-      expect2 <= expect1;
     end
   end
 
+  // The second stage is kept once for each macro, so that it stands beside
+  // the macro's comparator rather than across the die from most of them.
   for (genvar macro = 0; macro < 22; macro++) begin : g_compare
-    assign mismatch[macro] = (SMALL[macro] ? check2_small : check2) & (|(mem_q[64 * macro +: 64] ^ {64{expect2}}));
+    logic check2;
+    logic expect2;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        check2 <= 1'b0;
+        expect2 <= 1'b0;
+      end else begin
+        check2 <= SMALL[macro] ? check1_small : check1;
+        expect2 <= expect1;
+      end
+    end
+
+    assign mismatch[macro] = check2 & (|(mem_q[64 * macro +: 64] ^ {64{expect2}}));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
