@@ -1,6 +1,9 @@
 include = "signoff/tarnow_pse.limits.toml"
 design = "design.json"
 
+# the whole run has many long steps at this size
+patience = 2
+
 # clk_axi is clk_core divided by two in the chip, with rising edges aligned
 related_clocks = [["clk_core", "clk_axi"]]
 
@@ -105,3 +108,9 @@ reason = "each port reset is asserted asynchronously and released through a two-
 scheme = "synchroniser"
 from = ["test_mbist_en"]
 reason = "the BIST enable comes from the tester and is synchronized into clk_core by two flops"
+
+# power from the peak workload's streaming window, which the run prints
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
