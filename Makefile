@@ -41,6 +41,7 @@ FLOW_SDC := constraints/$(TOP)_flow.sdc
 FLOW_SDC_FILES := $(FLOW_SDC) constraints/$(TOP)_common.sdc
 
 include tools/tools.mk
+include scripts/checks.mk
 
 # Each stage is keyed on a hash of the content of its inputs and of the
 # commands that build it, so a stage is redone when and only when these change.
@@ -59,9 +60,27 @@ FLOW_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) --no-print-direc
   SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/$(TOP).v SDC_FILE=$(CURDIR)/$(SYNTH_DIR)/$(TOP).sdc \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-LAYOUT_KEY := $(call content_key,$(shell find $(dir $(FLOW_CONFIG)) -type f 2>/dev/null),$(SYNTH_KEY) \
-  $(FLOW_MAKE) $(FLOW_HOME) $(LAYOUT_TOOL_VERSION))
-stage_stamp = $(LAYOUT_DIR)/.$(1)-$(LAYOUT_KEY)
+# Layout inputs by the first stage that reads them. The key of a stage holds
+# the key of the stage before it, so a change redoes its own stage and the
+# later ones. A file of the flow folder not named here counts from the floorplan.
+FLOW_FOLDER := $(dir $(FLOW_CONFIG))
+PLACE_INPUTS := $(addprefix $(FLOW_FOLDER),scan_stitch.tcl)
+CTS_INPUTS := $(addprefix $(FLOW_FOLDER),clock_tree.mk macro_clock_detach.tcl macro_clock.tcl clock_tree.tcl)
+GRT_INPUTS := $(addprefix $(FLOW_FOLDER),routing.mk global_route.tcl channel_mouths.tcl)
+ROUTE_INPUTS := $(addprefix $(FLOW_FOLDER),detail_route.mk fill.tcl) tools/route_repair.tcl
+FLOORPLAN_INPUTS := $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS), \
+  $(shell find $(FLOW_FOLDER) -type f 2>/dev/null))
+
+floorplan_KEY := $(call content_key,$(FLOORPLAN_INPUTS),$(SYNTH_KEY) $(FLOW_MAKE) $(FLOW_HOME) $(LAYOUT_TOOL_VERSION))
+place_KEY := $(call content_key,$(PLACE_INPUTS),$(floorplan_KEY))
+cts_KEY := $(call content_key,$(CTS_INPUTS),$(place_KEY))
+grt_KEY := $(call content_key,$(GRT_INPUTS),$(cts_KEY))
+route_KEY := $(call content_key,$(ROUTE_INPUTS),$(grt_KEY))
+gds_KEY := $(route_KEY)
+stage_stamp = $(LAYOUT_DIR)/.$(1)-$($(1)_KEY)
+
+# stamps of the given stages under any key
+stale_stamps = rm -f $(foreach stage,$(1),$(LAYOUT_DIR)/.$(stage)-*)
 
 # results of a stage and of every later one, which are removed before it runs
 flow_clean = cd $(FLOW_WORK) && rm -rf $(foreach folder,results logs reports,$(addprefix $(folder)/,$(1)))
@@ -116,7 +135,8 @@ $(call stage_stamp,floorplan): | $(SYNTH_STAMP)
 
 $(call stage_stamp,place): | $(call stage_stamp,floorplan)
 	($(call flow_clean,3_* 4_* 5_* 6_*))
-	rm -f $(LAYOUT_DIR)/placed.def
+	$(call stale_stamps,place cts grt route gds)
+	rm -f $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	$(FLOW_MAKE) do-place
 	$(FLOW_MAKE) 3_place.odb.def
 	cp $(FLOW_RESULTS)/3_place.odb.def $(LAYOUT_DIR)/placed.def
@@ -124,21 +144,28 @@ $(call stage_stamp,place): | $(call stage_stamp,floorplan)
 
 $(call stage_stamp,cts): | $(call stage_stamp,place)
 	($(call flow_clean,4_* 5_* 6_*))
+	$(call stale_stamps,cts grt route gds)
+	rm -f $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	$(FLOW_MAKE) do-cts
 	touch $@
 
 $(call stage_stamp,grt): | $(call stage_stamp,cts)
 	($(call flow_clean,5_* 6_*))
+	$(call stale_stamps,grt route gds)
+	rm -f $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	$(FLOW_MAKE) do-grt
 	touch $@
 
 $(call stage_stamp,route): | $(call stage_stamp,grt)
 	($(call flow_clean,5_2_* 5_3_* 5_route* 6_*))
+	$(call stale_stamps,route gds)
+	rm -f $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(call stage_stamp,gds): | $(call stage_stamp,route)
 	($(call flow_clean,6_*))
+	$(call stale_stamps,gds)
 	rm -f $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	$(FLOW_MAKE) do-finish
 	$(FLOW_MAKE) do-gds

@@ -82,6 +82,79 @@ table's address pins then has about 7.4 ns, less the address setup.
 pass-through stages at the west and east macro columns. ``clk_axi`` enters
 east next to the AXI4-Lite pins.
 
+The tree builder builds the trees of all three clocks with at most eight
+loads a net, the fanout limit of the cell library. The clock pins of the
+SRAMs (``A_CLK`` and ``A_BIST_CLK``, which share one net) are taken off
+``clk_core`` before the tree is built and put on a branch of their own
+afterwards. For each macro column, and for the gradient-bank pair, the
+branch has these buffers in series:
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - cell
+     - place
+     - drives
+   * - root
+     - ``sg13g2_buf_4``
+     - beside the ``clk_core`` pin, on the trunk
+     - the launch buffer
+   * - launch
+     - ``sg13g2_buf_16``
+     - beside the root
+     - the column run
+   * - driver
+     - ``sg13g2_buf_16``
+     - in the middle channel of the column
+     - the buffers of all channels in the column
+   * - channel buffer
+     - ``sg13g2_buf_8``
+     - in the middle of each channel, at the clock pins
+     - the four clock pins of the facing pair
+
+The run to the gradient banks is about 1,000 um shorter than those to the
+far channels of the columns, so that branch has a second ``sg13g2_buf_4``
+between its root and its launch buffer. A branch is given this buffer when
+its run from the pin to its middle channel is under three quarters of the
+longest.
+
+The trunk (the net from the ``clk_core`` pin to the first buffer tier,
+which holds the root of the register tree and the three roots of the SRAM
+branch) and the three column runs from the launch buffers have the
+non-default rule ``clock_trunk``: twice the minimum width and twice the
+minimum spacing on every layer. The tree builder gives its own rule to the upper levels of the
+register tree. The constraints are read again once the tree is built, so
+that the port budgets count from the built tree, and only then is timing
+repaired.
+
+On the routed block, with the parasitics that sign-off extracts, the
+latencies of ``clk_core`` are (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - flops (min, mean, max)
+     - SRAMs
+     - lead of the SRAMs over the flop mean
+     - worst hold slack on an SRAM input
+   * - slow
+     - 2.231, 2.327, 2.440
+     - 1.186 to 1.311
+     - 1.016 to 1.141
+     - 0.502 (``A_DIN``)
+   * - fast
+     - 0.907, 0.952, 1.009
+     - 0.563 to 0.675
+     - 0.277 to 0.388
+     - 0.070 (``A_DIN``)
+
+The lead at the slow corner ends up to 0.14 ns past the 1.0 ns that the
+plan allows, because the register tree of this layout is 0.3 ns later than
+that of an earlier one with the same branch, whose lead was 0.77 to
+0.87 ns. No SRAM input needs a hold cell at either corner.
+
 Clock gating
 ------------
 

@@ -255,9 +255,9 @@ VSS! are joined to them. Its limits are in :doc:`power`.
      - six pairs in each 584.64 um period between trunk pairs
    * - datapath straps
      - Metal5
-     - 5 um
-     - a pair every 60.48 um (16 rows), each strap centred on a rail of its
-       own net, VSS three rows above VDD
+     - 2.5 um
+     - a pair every 60.48 um (16 rows), each strap in the middle of a row,
+       VSS three rows above VDD
    * - rails
      - Metal1
      - 0.44 um
@@ -278,8 +278,18 @@ each. The rail stacks under the straps would close Metal2 to Metal5 if they
 were as wide as the straps, and a rail carries microamps, so two cuts are
 enough. The datapath straps stand in a grid of their own, because the
 generator wants rails to reach the next strap layer directly, which two
-east-west layers never do. Centring each on a rail of its own net keeps the
-stacks of the other net about 1 um clear of it.
+east-west layers never do. A datapath strap covers no rail. Over a rail of
+the other net, that rail's stack would short to the strap, and over a rail
+of its own net the stack would put a second TopVia1 array across the
+strap's own. The strap therefore lies in the middle of a row, about 0.4 um
+clear of the Metal5 landings of the stacks on either side.
+
+Where a TopMetal1 strap crosses the inner edge of a macro column (x = 791.57
+to 801.57 um in the west, the mirror of it in the east), the SRAM grid's
+Metal5 strap runs on under the whole TopMetal1 strap and covers a rail of
+its own net. The stacks of such rails beside the SRAM grid's TopVia1 array
+are removed after the grid is built (26 stacks), and the rails reach
+TopMetal1 at the next strap along the row.
 
 The trunks were sized with the static solver of the layout tool, fed at the
 twenty taps, on the placed block after clock tree synthesis. The macros were
@@ -294,7 +304,9 @@ takes of the budget. The most current in one trunk was 23 mA, against
 most in one rail stack was 0.11 mA, against 0.48 mA for two Via1 cuts.
 A first grid with 20 um trunks and no Metal5 in the datapath dropped
 several times as far, because its finer TopMetal1 straps reached the taps
-only through the rails.
+only through the rails. These figures were taken on the grid with 5 um
+datapath straps, which crossed rails of the other net, and have not been
+measured again on the present grid.
 
 Routing layers
 --------------
@@ -305,6 +317,12 @@ chip's grid. Metal1 to Metal5 have tracks at 0.48 um in x and 0.42 um in y,
 on the cell grid. Placement estimates routing with a flat capacity
 reduction of 0.3. Global route reserves 65% of Metal2, 50% of Metal3 and 15%
 of the layers above for the detailed router.
+
+Fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap cells, which
+break Metal1 spacing) fill the rows before detailed routing. Once routed,
+the block is extracted and repaired once more, with its late net delays
+raised by 11% over the constraints to match the maximum-RC extraction of
+the slow corner at sign-off, and the touched nets are routed again.
 
 Scan
 ----

@@ -39,12 +39,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# clock tree, within the fanout limit of 8 that the cell library sets
-export CTS_CLUSTER_SIZE = 8
-
-# global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/channel_mouths.tcl
-
-# finishing: decap cells break Metal1 spacing, so only plain fill is used
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# clock tree, routing and finishing
+include $(FLOW_DIR)/clock_tree.mk
+include $(FLOW_DIR)/routing.mk
+include $(FLOW_DIR)/detail_route.mk

@@ -48,15 +48,14 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 # Metal5 straps spread the current sideways between the TopMetal1 straps.
 # They stand in a grid of their own, because the generator wants the rails
 # of a grid to reach its next layer up directly, which two east-west layers
-# never do. Each strap is centred on a rail of its own net, so that the rail
-# stacks of the other net pass it at a safe distance.
-set first_row [lindex [$block getRows] 0]
-set row_height [um [[$first_row getSite] getHeight]]
-set vdd_rail [expr {[$first_row getOrient] eq "R0" ? $row_height : 0.0}]
-set strap_width 5.0
+# never do. Each strap lies in the middle of a row and covers no rail, because
+# a rail stack inside a strap of its own net would put a second TopVia1 array
+# across the strap's own, and one of the other net would short to it.
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set strap_width 2.5
 define_pdn_grid -name core_straps -voltage_domains CORE
 add_pdn_stripe -grid core_straps -layer Metal5 -width $strap_width -spacing [expr {3 * $row_height - $strap_width}] \
-  -pitch [expr {16 * $row_height}] -offset [expr {$vdd_rail + 8 * $row_height}] -starts_with POWER
+  -pitch [expr {16 * $row_height}] -offset [expr {8.5 * $row_height}] -starts_with POWER
 add_pdn_connect -grid core_straps -layers {Metal5 TopMetal1}
 
 # SRAM grids: Metal5 straps across the Metal4 supply pins, one pair along
@@ -83,7 +82,7 @@ dict for {group insts} $groups {
   set height [um [[[lindex $insts 0] getMaster] getHeight]]
   set grid sram_$index
   incr index
-  define_pdn_grid -macro -name $grid -instances [lmap inst $insts {exact [$inst getName]}] -grid_over_boundary
+  define_pdn_grid -macro -name $grid -instances [lmap inst $insts {exact [$inst getName]}]
   if {$orient eq "R0"} {
     foreach offset [list $near [expr {$height - $far}]] {
       add_pdn_stripe -grid $grid -layer Metal5 -width $strap -spacing $strap_spacing -pitch $strap_pitch \

@@ -33,3 +33,5 @@ foreach net_name {VDD VSS} shift {-30 30} type {POWER GROUND} {
   }
 }
 puts "supply taps: [llength [[$block findBTerm VDD] getBPins]] VDD, [llength [[$block findBTerm VSS] getBPins]] VSS"
+
+source [file join [file dirname [info script]] supply_vias.tcl]

@@ -4,8 +4,10 @@ Runs
 Every layout run of the block at full size, newest last. Slack is at the
 slow corner in the ``func`` constraints of the flow (``WNS`` and ``TNS``
 setup, ``hold`` the worst hold slack), ``overflow`` the worst channel mouth
-in tracks over the global router's adjusted capacity, and ``area`` the
-standard-cell area in mm2. A dash is a figure that the stage does not give.
+in tracks over the global router's adjusted capacity, ``DRC`` the router's
+violations after its final check over all nets, and ``area`` the
+standard-cell area in mm2. Rows that reached sign-off give its slack, with
+hold at the worst corner. A dash is a figure that the stage does not give.
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +57,84 @@ standard-cell area in mm2. A dash is a figure that the stage does not give.
      - 28
      - -
      - 1.87
+   * - :doc:`004_macro_clock_branch`
+     - after a2dd62a
+     - global route
+     - 0.08
+     - 0.00
+     - -
+     - 27
+     - -
+     - 1.89
+   * - :doc:`005_supply_grid_drc`
+     - after a2dd62a
+     - detailed route
+     - -
+     - -
+     - -
+     - 27
+     - 1222
+     - 1.89
+   * - :doc:`005_supply_grid_drc`
+     - after a2dd62a
+     - detailed route
+     - -
+     - -
+     - -
+     - 26
+     - 4670
+     - 1.89
+   * - :doc:`005_supply_grid_drc`
+     - after a2dd62a
+     - detailed route
+     - -
+     - -
+     - -
+     - 30
+     - 146
+     - 1.89
+   * - :doc:`006_first_routed_gds`
+     - after a2dd62a
+     - GDS, sign-off timing
+     - -0.29
+     - -1.82
+     - 0.047
+     - 26
+     - 0
+     - 1.88
+   * - :doc:`007_setup_margin`
+     - after a2dd62a
+     - GDS, sign-off timing
+     - -0.48
+     - -1.15
+     - 0.045
+     - 28
+     - 0
+     - 1.89
+   * - :doc:`008_route_repair`
+     - after a2dd62a
+     - GDS, sign-off timing
+     - -0.10
+     - -0.19
+     - 0.040
+     - 21
+     - 0
+     - 1.87
+   * - :doc:`008_route_repair`
+     - after a2dd62a
+     - GDS, sign-off timing
+     - -0.18
+     - -0.48
+     - 0.071
+     - 21
+     - 0
+     - 1.89
+   * - :doc:`008_route_repair`
+     - after a2dd62a
+     - GDS, sign-off timing
+     - -0.18
+     - -0.48
+     - 0.068
+     - 21
+     - 0
+     - 1.89

@@ -1,0 +1,15 @@
+# clock tree, within the fanout limit of 8 that the cell library sets
+export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(FLOW_DIR)/macro_clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+
+# Timing is repaired in the post-tree hook, once the constraints have been
+# read again with the port budgets counted from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PSE_FLOW_SDC = $(PROJECT_DIR)/constraints/tarnow_pse_flow.sdc
+export HOLD_SLACK_MARGIN = 0.05
+
+# Sign-off extracts the slow corner at maximum RC and found a register path
+# 0.29 ns short that the flow's own extraction still met, so setup is
+# repaired with a margin.
+export SETUP_SLACK_MARGIN = 0.1
