@@ -11,10 +11,13 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Implementation leaves the scan enable and the BIST request free, so that the
 # shift paths are built and repaired at the functional periods. They are
-# static in every mode and reach all three domains, so they are bounded like
-# the resets rather than timed against one clock.
+# static in every mode and reach all three domains, so they are bounded rather
+# than timed against one clock. They change only with the 40 ns test clocks
+# running, so they get the 10 ns bound of the shift mode's resets. At the 4 ns
+# of the functional resets, the scan enable tree to 8,200 flops missed by
+# 0.8 ns and took repair away from the register paths.
 set test_controls [get_ports {test_se test_mbist_en}]
 set_input_delay {*}$core_outside 0.0 $test_controls
-set_max_delay $async_bound -ignore_clock_latency -from $test_controls
+set_max_delay 10.0 -ignore_clock_latency -from $test_controls
 # static in every mode, so hold from these ports does not apply
 set_false_path -hold -from $test_controls

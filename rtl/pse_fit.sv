@@ -1,11 +1,13 @@
-module pse_fit (
+module pse_fit #(
+  parameter int COPIES = 1
+) (
   input  logic         clk,
   input  logic         test_se,
   input  logic [2:0]   stage_valid,
   input  logic [239:0] coefficients,
   input  logic [95:0]  samples,
   input  logic [7:0]   mask,
-  output logic [56:0]  g
+  output logic [57 * COPIES - 1:0] g
 );
 
   logic product_clk;
@@ -24,7 +26,7 @@ module pse_fit (
     logic signed [23:0] low_sum_q;
     logic signed [23:0] high_sum_q;
     logic signed [24:0] total_q;
-    logic [18:0]        result_q;
+    logic [18:0]        result_q [COPIES];
 
     // a sample outside the mask enters as zero, whatever its coefficient
     for (genvar i = 0; i < 8; i++) begin : g_light
@@ -52,12 +54,16 @@ module pse_fit (
       total_q <= 25'(low_sum_q) + 25'(high_sum_q);
     end
 
-    // g = sum >>> 6, registered once more for the trip to the residual stage
-    always_ff @(posedge result_clk) begin
-      result_q <= total_q[24:6];
-    end
+    // g = sum >>> 6, registered once more for the trip to the residual stage.
+    // Each residual copy of g feeds two lights' multipliers, because one
+    // register driving all eight needed a buffer tree of about 2 ns.
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+      always_ff @(posedge result_clk) begin
+        result_q[copy] <= total_q[24:6];
+      end
 
-    assign g[19 * c +: 19] = result_q;
+      assign g[57 * copy + 19 * c +: 19] = result_q[copy];
+    end
   end
 
 endmodule

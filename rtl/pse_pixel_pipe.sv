@@ -112,21 +112,31 @@ module pse_pixel_pipe #(
     end
   end
 
-  // first fit and refit passes
-  logic [56:0] g_fit [0:REFITS];
+  // first fit and refit passes, each but the last with a copy of g for every two lights
+  logic [227:0] g_residual [0:REFITS - 1];
+  logic [56:0]  g_final;
 
   for (genvar k = 0; k <= REFITS; k++) begin : g_fit_pass
     localparam int COEFFICIENT = 4 + 7 * k;
+    localparam int COPIES = k < REFITS ? 4 : 1;
 
-    pse_fit u_fit (
+    logic [57 * COPIES - 1:0] g;
+
+    pse_fit #(.COPIES(COPIES)) u_fit (
       .clk          (clk),
       .test_se      (test_se),
       .stage_valid  (stage_valid[COEFFICIENT + 2:COEFFICIENT]),
       .coefficients (tab_q[240 * k +: 240]),
       .samples      (samples_at[COEFFICIENT]),
       .mask         (mask_at[COEFFICIENT]),
-      .g            (g_fit[k])
+      .g            (g)
     );
+
+    if (k < REFITS) begin : g_to_select
+      assign g_residual[k] = g;
+    end else begin : g_to_normalize
+      assign g_final = g;
+    end
   end
 
   for (genvar k = 1; k <= REFITS; k++) begin : g_select_pass
@@ -139,7 +149,7 @@ module pse_pixel_pipe #(
       .light        (light),
       .t_shadow     (t_shadow),
       .t_spec       (t_spec),
-      .g            (g_fit[k - 1]),
+      .g            (g_residual[k - 1]),
       .samples      (samples_at[FIT + 1]),
       .mask         (mask_at[FIT + 1]),
       .mask_next    (mask_source[k])
@@ -169,7 +179,7 @@ module pse_pixel_pipe #(
     .clk          (clk),
     .test_se      (test_se),
     .stage_valid  (stage_valid[LAST_FIT + 10:LAST_FIT]),
-    .g            (g_fit[REFITS]),
+    .g            (g_final),
     .invalid      (invalid_at[LAST_FIT]),
     .normal       (normal),
     .albedo       (albedo),

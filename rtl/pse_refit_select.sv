@@ -5,7 +5,7 @@ module pse_refit_select (
   input  logic [287:0] light,
   input  logic [11:0]  t_shadow,
   input  logic [11:0]  t_spec,
-  input  logic [56:0]  g,
+  input  logic [227:0] g,
   input  logic [95:0]  samples,
   input  logic [7:0]   mask,
   output logic [7:0]   mask_next
@@ -50,7 +50,7 @@ module pse_refit_select (
     // light vector dot g
     for (genvar c = 0; c < 3; c++) begin : g_component
       assign component[c] = light[12 * (3 * i + c) +: 12];
-      assign normal[c] = g[19 * c +: 19];
+      assign normal[c] = g[57 * (i / 2) + 19 * c +: 19];
     end
 
     always_ff @(posedge dot_clk) begin

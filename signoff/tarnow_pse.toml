@@ -7,10 +7,14 @@ patience = 2
 # clk_axi is clk_core divided by two in the chip, with rising edges aligned
 related_clocks = [["clk_core", "clk_axi"]]
 
+# a saved layout is judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/tarnow_pse.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$build/synth/tarnow_pse.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
 [[mode]]
 name = "func"
