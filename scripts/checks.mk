@@ -130,7 +130,7 @@ check-trunk:
 	@python3 scripts/check_trunk.py --lef $(CHECKS_TECH_LEF) --def $(CHECKS_DEF) \
 	  --port $(TRUNK_PORT) --factor $(TRUNK_WIDTH_FACTOR)
 
-# the current density and trunk checks on their own cases, each of which
+# the current density, trunk and route checks on their own cases, each of which
 # must give the verdict named in its file name
 checks-cases:
 	@status=0; \
@@ -146,5 +146,9 @@ checks-cases:
 	python3 scripts/check_em.py --lef $(CHECKS_TECH_LEF) --shapes tests/cases/em_over_limit/shapes.tsv \
 	  --scale $(EM_CURRENT_SCALE) --share $(EM_DENSITY_SHARE) tests/cases/em_over_limit/VDD.current.csv > /dev/null || verdict=fail; \
 	echo "tests/cases/em_over_limit: $$verdict, fail expected"; \
+	[ $$verdict = fail ] || status=1; \
+	verdict=pass; \
+	python3 scripts/check_route.py --work tests/cases/route_violations > /dev/null || verdict=fail; \
+	echo "tests/cases/route_violations: $$verdict, fail expected"; \
 	[ $$verdict = fail ] || status=1; \
 	exit $$status
