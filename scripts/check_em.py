@@ -60,6 +60,7 @@ def inside(rect, x, y):
 def read_shapes(path):
     wires = Shapes()
     vias = Shapes()
+    pins = Shapes()
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
@@ -69,11 +70,13 @@ def read_shapes(path):
             rect = tuple(float(value) for value in fields[3:])
             if kind == "wire":
                 wires.add((net, layer), rect)
+            elif kind == "pin":
+                pins.add((net, layer), rect)
             elif kind.startswith("via"):
                 vias.add((net, layer), rect + (int(kind[3:]),))
             else:
                 raise ValueError(f"{path}:{number}: unknown shape kind {kind}")
-    return wires, vias
+    return wires, vias, pins
 
 
 def main():
@@ -100,7 +103,7 @@ def main():
         item(False, f"no grid currents at {path}")
     try:
         layers = read_lef(arguments.lef)
-        wires, vias = read_shapes(arguments.shapes)
+        wires, vias, pins = read_shapes(arguments.shapes)
     except (OSError, ValueError) as error:
         item(False, f"inputs not read: {error}")
         print(f"{passed} passed, {failed} failed")
@@ -130,6 +133,8 @@ def main():
         unread = []
         unmatched = collections.Counter()
         rows = 0
+        cell_rows = 0
+        cell_worst = (0.0, "")
         with open(path) as stream:
             reader = csv.reader(stream)
             header = next(reader, None)
@@ -156,22 +161,37 @@ def main():
                     vertical = abs(x1 - x0) < TOLERANCE
                     # the narrowest conductor along the segment, where one
                     # shape ends and the next begins included
-                    width = math.inf
-                    for step in range(SAMPLES + 1):
-                        x = x0 + (x1 - x0) * step / SAMPLES
-                        y = y0 + (y1 - y0) * step / SAMPLES
-                        here = 0.0
-                        for rect in wires.around((net, layer0), x, y):
-                            if inside(rect, x, y):
-                                if horizontal and not vertical:
-                                    across = rect[3] - rect[1]
-                                elif vertical and not horizontal:
-                                    across = rect[2] - rect[0]
-                                else:
-                                    across = min(rect[2] - rect[0], rect[3] - rect[1])
-                                here = max(here, across)
-                        width = min(width, here)
+                    def narrowest(sets):
+                        width = math.inf
+                        for step in range(SAMPLES + 1):
+                            x = x0 + (x1 - x0) * step / SAMPLES
+                            y = y0 + (y1 - y0) * step / SAMPLES
+                            here = 0.0
+                            for shapes in sets:
+                                for rect in shapes.around((net, layer0), x, y):
+                                    if inside(rect, x, y):
+                                        if horizontal and not vertical:
+                                            across = rect[3] - rect[1]
+                                        elif vertical and not horizontal:
+                                            across = rect[2] - rect[0]
+                                        else:
+                                            across = min(rect[2] - rect[0], rect[3] - rect[1])
+                                        here = max(here, across)
+                            width = min(width, here)
+                        return width
+
+                    width = narrowest((wires,))
                     if width <= 0.0:
+                        # A segment that leaves the grid's wires for a standard
+                        # cell's own supply pin lies in the library's metal. It
+                        # is counted and its worst density reported, not judged.
+                        width = narrowest((wires, pins))
+                        if width > 0.0:
+                            ratio = milliamps / (limits[layer0] * width)
+                            cell_rows += 1
+                            if ratio > cell_worst[0]:
+                                cell_worst = (ratio, f"{milliamps:.3f} mA in {width:g} um at ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
+                            continue
                         unmatched[layer0] += 1
                         if unmatched[layer0] <= 3:
                             print(f"  no {layer0} shape of {net} holds ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
@@ -218,6 +238,9 @@ def main():
              + (f" (lines {', '.join(map(str, unread[:5]))})" if unread else ""))
         item(not unmatched, f"{net}: every row matched to a wire or via of the layout"
              + (f", except {dict(unmatched)}" if unmatched else ""))
+        if cell_rows:
+            print(f"  not judged: {cell_rows} rows in standard cells' own supply pins, "
+                  f"worst {100 * cell_worst[0]:.1f}% of the wire limit, {cell_worst[1]}")
         for name in [layer["name"] for layer in layers if layer["name"] in worst]:
             ratio, where = worst[name]
             item(not over[name], f"{net} {name}: worst {100 * ratio:.1f}% of the limit, {where}"

@@ -1,4 +1,4 @@
-# supply shapes in microns: wires, block pins, macro supply pins, and each
+# supply shapes in microns: wires, block pins, cell and macro supply pins, and each
 # via as its cut count and the box around its cuts
 if {[info exists ::env(CHECKS_DB)]} {
   read_db $::env(CHECKS_DB)
@@ -85,11 +85,11 @@ foreach net [$block getNets] {
     }
   }
 
+  # The grid solver meshes the standard cells' own supply pins too, so
+  # their shapes are written as well, apart from the macros' pins.
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
+    set kind [expr {[[$inst getMaster] isBlock] ? "wire" : "pin"}]
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach box [$mpin getGeometry] {
         set layer [$box getTechLayer]
@@ -97,7 +97,7 @@ foreach net [$block getNets] {
           continue
         }
         if {[$layer getType] eq "ROUTING"} {
-          shape wire $name [$layer getName] {*}[placed $inst $box]
+          shape $kind $name [$layer getName] {*}[placed $inst $box]
         }
       }
     }
