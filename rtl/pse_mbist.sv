@@ -8,12 +8,12 @@ module pse_mbist #(
   input  logic          mbist_en,
 
   output logic          bist_en,
-  output logic          bist_men,
-  output logic          bist_men_small,
-  output logic          bist_wen,
-  output logic          bist_ren,
-  output logic [8:0]    bist_addr,
-  output logic [63:0]   bist_din,
+  output logic [2:0]    bist_men,
+  output logic [2:0]    bist_men_small,
+  output logic [2:0]    bist_wen,
+  output logic [2:0]    bist_ren,
+  output logic [26:0]   bist_addr,
+  output logic [191:0]  bist_din,
   output logic [63:0]   bist_bm,
   input  logic [1407:0] mem_q,
 
@@ -171,28 +171,38 @@ module pse_mbist #(
     end
   end
 
-  // BIST port, one access a cycle while marching
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_men <= 1'b0;
-      bist_men_small <= 1'b0;
-      bist_wen <= 1'b0;
-      bist_ren <= 1'b0;
-      bist_addr <= 9'd0;
-      pattern <= 1'b0;
-    end else begin
-      bist_men <= issuing;
-      bist_men_small <= issuing & ~address[8];
-      bist_wen <= issuing & op_write;
-      bist_ren <= issuing & ~op_write;
-      if (issuing) begin
-        bist_addr <= address;
-        pattern <= op_value;
+  // BIST port, one access a cycle while marching. The port registers are
+  // kept once for each macro group (west column, east column, gradient
+  // banks), because one set reaching all 22 macros missed setup at the far
+  // ones against their early clock.
+  logic group_pattern [3];
+
+  for (genvar group = 0; group < 3; group++) begin : g_port
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bist_men[group] <= 1'b0;
+        bist_men_small[group] <= 1'b0;
+        bist_wen[group] <= 1'b0;
+        bist_ren[group] <= 1'b0;
+        bist_addr[9 * group +: 9] <= 9'd0;
+        group_pattern[group] <= 1'b0;
+      end else begin
+        bist_men[group] <= issuing;
+        bist_men_small[group] <= issuing & ~address[8];
+        bist_wen[group] <= issuing & op_write;
+        bist_ren[group] <= issuing & ~op_write;
+        if (issuing) begin
+          bist_addr[9 * group +: 9] <= address;
+          group_pattern[group] <= op_value;
+        end
       end
     end
+
+    assign bist_din[64 * group +: 64] = {64{group_pattern[group]}};
   end
 
-  assign bist_din = {64{pattern}};
+  assign pattern = group_pattern[0];
+
   assign bist_bm = {64{1'b1}};
 
   // comparison in the pin-side registers one cycle after each read, with the
@@ -203,8 +213,8 @@ module pse_mbist #(
       check1_small <= 1'b0;
       expect1 <= 1'b0;
     end else begin
-      check1 <= bist_men & bist_ren;
-      check1_small <= bist_men_small & bist_ren;
+      check1 <= bist_men[0] & bist_ren[0];
+      check1_small <= bist_men_small[0] & bist_ren[0];
       expect1 <= pattern;
     end
   end

@@ -151,6 +151,7 @@ module pse_regs #(
   always_ff @(posedge capture_clk) begin
     cap_write <= req_write;
     cap_addr <= req_addr;
+    light_index <= 5'(3 * req_addr[6:4]) + 5'(req_addr[3:2]);
     cap_wdata <= req_wdata[11:0];
     cap_wstrb <= req_wstrb[1:0];
     cap_ok <= request_ok;
@@ -220,7 +221,6 @@ module pse_regs #(
   assign ctrl_write = perform & (cap_addr == ADDR_CTRL) & cap_wstrb[0];
   assign ctrl_blocked = step1 & cap_write & (cap_addr == ADDR_CTRL) & bist_active;
   assign field_mask = {{4{cap_wstrb[1]}}, {8{cap_wstrb[0]}}};
-  assign light_index = 5'(3 * cap_addr[6:4]) + 5'(cap_addr[3:2]);
   assign light_write = perform & (cap_addr[15:7] == 9'h002);
   assign level_write = perform & (cap_addr >= ADDR_SHADOW_LEVEL) & (cap_addr <= ADDR_NZ_FLOOR);
 

@@ -127,12 +127,12 @@ module tarnow_pse #(
   logic [1:0]    line_count;
 
   logic          bist_en;
-  logic          bist_men;
-  logic          bist_men_small;
-  logic          bist_wen;
-  logic          bist_ren;
-  logic [8:0]    bist_addr;
-  logic [63:0]   bist_din;
+  logic [2:0]    bist_men;
+  logic [2:0]    bist_men_small;
+  logic [2:0]    bist_wen;
+  logic [2:0]    bist_ren;
+  logic [26:0]   bist_addr;
+  logic [191:0]  bist_din;
   logic [63:0]   bist_bm;
   logic [1407:0] mem_q;
   logic          bist_active;
@@ -388,11 +388,11 @@ module tarnow_pse #(
     .din(wr_din[63:0]),
     .bm(wr_bm[63:0]),
     .bist_en(bist_en),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din(bist_din),
+    .bist_men(bist_men[0]),
+    .bist_wen(bist_wen[0]),
+    .bist_ren(bist_ren[0]),
+    .bist_addr(bist_addr[8:0]),
+    .bist_din(bist_din[63:0]),
     .bist_bm(bist_bm),
     .q(bank_q[63:0])
   );
@@ -407,11 +407,11 @@ module tarnow_pse #(
     .din(wr_din[127:64]),
     .bm(wr_bm[127:64]),
     .bist_en(bist_en),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din(bist_din),
+    .bist_men(bist_men[0]),
+    .bist_wen(bist_wen[0]),
+    .bist_ren(bist_ren[0]),
+    .bist_addr(bist_addr[8:0]),
+    .bist_din(bist_din[63:0]),
     .bist_bm(bist_bm),
     .q(bank_q[127:64])
   );
@@ -426,11 +426,11 @@ module tarnow_pse #(
     .din(wr_din[191:128]),
     .bm(wr_bm[191:128]),
     .bist_en(bist_en),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din(bist_din),
+    .bist_men(bist_men[0]),
+    .bist_wen(bist_wen[0]),
+    .bist_ren(bist_ren[0]),
+    .bist_addr(bist_addr[8:0]),
+    .bist_din(bist_din[63:0]),
     .bist_bm(bist_bm),
     .q(bank_q[191:128])
   );
@@ -445,11 +445,11 @@ module tarnow_pse #(
     .din(wr_din[255:192]),
     .bm(wr_bm[255:192]),
     .bist_en(bist_en),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din(bist_din),
+    .bist_men(bist_men[0]),
+    .bist_wen(bist_wen[0]),
+    .bist_ren(bist_ren[0]),
+    .bist_addr(bist_addr[8:0]),
+    .bist_din(bist_din[63:0]),
     .bist_bm(bist_bm),
     .q(bank_q[255:192])
   );
@@ -464,11 +464,11 @@ module tarnow_pse #(
     .din(wr_din[319:256]),
     .bm(wr_bm[319:256]),
     .bist_en(bist_en),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din(bist_din),
+    .bist_men(bist_men[1]),
+    .bist_wen(bist_wen[1]),
+    .bist_ren(bist_ren[1]),
+    .bist_addr(bist_addr[17:9]),
+    .bist_din(bist_din[127:64]),
     .bist_bm(bist_bm),
     .q(bank_q[319:256])
   );
@@ -483,11 +483,11 @@ module tarnow_pse #(
     .din(wr_din[383:320]),
     .bm(wr_bm[383:320]),
     .bist_en(bist_en),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din(bist_din),
+    .bist_men(bist_men[1]),
+    .bist_wen(bist_wen[1]),
+    .bist_ren(bist_ren[1]),
+    .bist_addr(bist_addr[17:9]),
+    .bist_din(bist_din[127:64]),
     .bist_bm(bist_bm),
     .q(bank_q[383:320])
   );
@@ -502,11 +502,11 @@ module tarnow_pse #(
     .din(wr_din[447:384]),
     .bm(wr_bm[447:384]),
     .bist_en(bist_en),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din(bist_din),
+    .bist_men(bist_men[1]),
+    .bist_wen(bist_wen[1]),
+    .bist_ren(bist_ren[1]),
+    .bist_addr(bist_addr[17:9]),
+    .bist_din(bist_din[127:64]),
     .bist_bm(bist_bm),
     .q(bank_q[447:384])
   );
@@ -521,11 +521,11 @@ module tarnow_pse #(
     .din(wr_din[511:448]),
     .bm(wr_bm[511:448]),
     .bist_en(bist_en),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din(bist_din),
+    .bist_men(bist_men[1]),
+    .bist_wen(bist_wen[1]),
+    .bist_ren(bist_ren[1]),
+    .bist_addr(bist_addr[17:9]),
+    .bist_din(bist_din[127:64]),
     .bist_bm(bist_bm),
     .q(bank_q[511:448])
   );
@@ -541,11 +541,11 @@ module tarnow_pse #(
     .din(gbank0_din),
     .bm(gbank0_bm),
     .bist_en(bist_en),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din(bist_din),
+    .bist_men(bist_men[2]),
+    .bist_wen(bist_wen[2]),
+    .bist_ren(bist_ren[2]),
+    .bist_addr(bist_addr[26:18]),
+    .bist_din(bist_din[191:128]),
     .bist_bm(bist_bm),
     .q(gbank0_q)
   );
@@ -560,11 +560,11 @@ module tarnow_pse #(
     .din(gbank1_din),
     .bm(gbank1_bm),
     .bist_en(bist_en),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din(bist_din),
+    .bist_men(bist_men[2]),
+    .bist_wen(bist_wen[2]),
+    .bist_ren(bist_ren[2]),
+    .bist_addr(bist_addr[26:18]),
+    .bist_din(bist_din[191:128]),
     .bist_bm(bist_bm),
     .q(gbank1_q)
   );
@@ -581,11 +581,11 @@ module tarnow_pse #(
     .din(cfg_tab_din),
     .bm(cfg_tab_bm),
     .bist_en(bist_en),
-    .bist_men(bist_men_small),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
+    .bist_men(bist_men_small[0]),
+    .bist_wen(bist_wen[0]),
+    .bist_ren(bist_ren[0]),
     .bist_addr(bist_addr[7:0]),
-    .bist_din(bist_din),
+    .bist_din(bist_din[63:0]),
     .bist_bm(bist_bm),
     .q(table_q[63:0])
   );
@@ -600,11 +600,11 @@ module tarnow_pse #(
     .din(cfg_tab_din),
     .bm(cfg_tab_bm),
     .bist_en(bist_en),
-    .bist_men(bist_men_small),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
+    .bist_men(bist_men_small[0]),
+    .bist_wen(bist_wen[0]),
+    .bist_ren(bist_ren[0]),
     .bist_addr(bist_addr[7:0]),
-    .bist_din(bist_din),
+    .bist_din(bist_din[63:0]),
     .bist_bm(bist_bm),
     .q(table_q[127:64])
   );
@@ -619,11 +619,11 @@ module tarnow_pse #(
     .din(cfg_tab_din),
     .bm(cfg_tab_bm),
     .bist_en(bist_en),
-    .bist_men(bist_men_small),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
+    .bist_men(bist_men_small[0]),
+    .bist_wen(bist_wen[0]),
+    .bist_ren(bist_ren[0]),
     .bist_addr(bist_addr[7:0]),
-    .bist_din(bist_din),
+    .bist_din(bist_din[63:0]),
     .bist_bm(bist_bm),
     .q(table_q[191:128])
   );
@@ -638,11 +638,11 @@ module tarnow_pse #(
     .din(cfg_tab_din),
     .bm(cfg_tab_bm),
     .bist_en(bist_en),
-    .bist_men(bist_men_small),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
+    .bist_men(bist_men_small[0]),
+    .bist_wen(bist_wen[0]),
+    .bist_ren(bist_ren[0]),
     .bist_addr(bist_addr[7:0]),
-    .bist_din(bist_din),
+    .bist_din(bist_din[63:0]),
     .bist_bm(bist_bm),
     .q(table_q[255:192])
   );
@@ -657,11 +657,11 @@ module tarnow_pse #(
     .din(cfg_tab_din),
     .bm(cfg_tab_bm),
     .bist_en(bist_en),
-    .bist_men(bist_men_small),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr[7:0]),
-    .bist_din(bist_din),
+    .bist_men(bist_men_small[1]),
+    .bist_wen(bist_wen[1]),
+    .bist_ren(bist_ren[1]),
+    .bist_addr(bist_addr[16:9]),
+    .bist_din(bist_din[127:64]),
     .bist_bm(bist_bm),
     .q(table_q[319:256])
   );
@@ -676,11 +676,11 @@ module tarnow_pse #(
     .din(cfg_tab_din),
     .bm(cfg_tab_bm),
     .bist_en(bist_en),
-    .bist_men(bist_men_small),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr[7:0]),
-    .bist_din(bist_din),
+    .bist_men(bist_men_small[1]),
+    .bist_wen(bist_wen[1]),
+    .bist_ren(bist_ren[1]),
+    .bist_addr(bist_addr[16:9]),
+    .bist_din(bist_din[127:64]),
     .bist_bm(bist_bm),
     .q(table_q[383:320])
   );
@@ -695,11 +695,11 @@ module tarnow_pse #(
     .din(cfg_tab_din),
     .bm(cfg_tab_bm),
     .bist_en(bist_en),
-    .bist_men(bist_men_small),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr[7:0]),
-    .bist_din(bist_din),
+    .bist_men(bist_men_small[1]),
+    .bist_wen(bist_wen[1]),
+    .bist_ren(bist_ren[1]),
+    .bist_addr(bist_addr[16:9]),
+    .bist_din(bist_din[127:64]),
     .bist_bm(bist_bm),
     .q(table_q[447:384])
   );
@@ -714,11 +714,11 @@ module tarnow_pse #(
     .din(cfg_tab_din),
     .bm(cfg_tab_bm),
     .bist_en(bist_en),
-    .bist_men(bist_men_small),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr[7:0]),
-    .bist_din(bist_din),
+    .bist_men(bist_men_small[1]),
+    .bist_wen(bist_wen[1]),
+    .bist_ren(bist_ren[1]),
+    .bist_addr(bist_addr[16:9]),
+    .bist_din(bist_din[127:64]),
     .bist_bm(bist_bm),
     .q(table_q[511:448])
   );
@@ -734,11 +734,11 @@ module tarnow_pse #(
       .din(cfg_tab_din),
       .bm(cfg_tab_bm),
       .bist_en(bist_en),
-      .bist_men(bist_men_small),
-      .bist_wen(bist_wen),
-      .bist_ren(bist_ren),
+      .bist_men(bist_men_small[0]),
+      .bist_wen(bist_wen[0]),
+      .bist_ren(bist_ren[0]),
       .bist_addr(bist_addr[7:0]),
-      .bist_din(bist_din),
+      .bist_din(bist_din[63:0]),
       .bist_bm(bist_bm),
       .q(table_q[575:512])
     );
@@ -753,11 +753,11 @@ module tarnow_pse #(
       .din(cfg_tab_din),
       .bm(cfg_tab_bm),
       .bist_en(bist_en),
-      .bist_men(bist_men_small),
-      .bist_wen(bist_wen),
-      .bist_ren(bist_ren),
+      .bist_men(bist_men_small[0]),
+      .bist_wen(bist_wen[0]),
+      .bist_ren(bist_ren[0]),
       .bist_addr(bist_addr[7:0]),
-      .bist_din(bist_din),
+      .bist_din(bist_din[63:0]),
       .bist_bm(bist_bm),
       .q(table_q[639:576])
     );
@@ -772,11 +772,11 @@ module tarnow_pse #(
       .din(cfg_tab_din),
       .bm(cfg_tab_bm),
       .bist_en(bist_en),
-      .bist_men(bist_men_small),
-      .bist_wen(bist_wen),
-      .bist_ren(bist_ren),
-      .bist_addr(bist_addr[7:0]),
-      .bist_din(bist_din),
+      .bist_men(bist_men_small[1]),
+      .bist_wen(bist_wen[1]),
+      .bist_ren(bist_ren[1]),
+      .bist_addr(bist_addr[16:9]),
+      .bist_din(bist_din[127:64]),
       .bist_bm(bist_bm),
       .q(table_q[703:640])
     );
@@ -791,11 +791,11 @@ module tarnow_pse #(
       .din(cfg_tab_din),
       .bm(cfg_tab_bm),
       .bist_en(bist_en),
-      .bist_men(bist_men_small),
-      .bist_wen(bist_wen),
-      .bist_ren(bist_ren),
-      .bist_addr(bist_addr[7:0]),
-      .bist_din(bist_din),
+      .bist_men(bist_men_small[1]),
+      .bist_wen(bist_wen[1]),
+      .bist_ren(bist_ren[1]),
+      .bist_addr(bist_addr[16:9]),
+      .bist_din(bist_din[127:64]),
       .bist_bm(bist_bm),
       .q(table_q[767:704])
     );
