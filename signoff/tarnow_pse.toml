@@ -111,7 +111,24 @@ reason = "each port reset is asserted asynchronously and released through a two-
 [[crossing]]
 scheme = "synchroniser"
 from = ["test_mbist_en"]
-reason = "the BIST enable comes from the tester and is synchronized into clk_core by two flops"
+modes = ["func"]
+reason = "the BIST enable comes from the tester and is synchronized into clk_core by two flops; the mbist mode holds it at 1"
+
+# ports that the register map leaves unused
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no register has a writable field in bits 31:30"
 
 # power from the peak workload's streaming window, which the run prints
 [power]
