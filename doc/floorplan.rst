@@ -318,11 +318,15 @@ on the cell grid. Placement estimates routing with a flat capacity
 reduction of 0.3. Global route reserves 65% of Metal2, 50% of Metal3 and 15%
 of the layers above for the detailed router.
 
-Fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap cells, which
-break Metal1 spacing) fill the rows before detailed routing. Once routed,
-the block is extracted and repaired once more, with its late net delays
-raised by 11% over the constraints to match the maximum-RC extraction of
-the slow corner at sign-off, and the touched nets are routed again.
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill every gap of
+four sites or more before detailed routing, and ``sg13g2_fill_2`` and
+``sg13g2_fill_1`` the rest. The router then routes round the decap cells'
+Metal1, which placed after routing would break Metal1 spacing (M1.b).
+
+Once routed, the block is extracted and repaired once more, and the touched
+nets are routed again. The late net derate is raised from 1.05 to 1.29 for
+this repair, because sign-off extracts the slow corner at maximum RC, with
+resistance and capacitance each about 11% over the rules' nominal values.
 
 Scan
 ----
