@@ -42,7 +42,7 @@ module pse_regs #(
   output logic         cfg_tab_wen,
   output logic         cfg_tab_ren,
   output logic [7:0]   cfg_tab_addr,
-  output logic [63:0]  cfg_tab_din,
+  output logic [127:0] cfg_tab_din,
   output logic [63:0]  cfg_tab_bm,
   input  logic [719:0] tab_q
 );
@@ -96,10 +96,9 @@ module pse_regs #(
   logic [31:0] read_next;
   logic [31:0] read_data;
   logic [29:0] table_word;
-  logic [29:0] table_word_q;
+  logic [29:0] table_word_q [2];
   logic [3:0]  table_strobe_q;
   logic        table_upper_q;
-  logic [59:0] table_din;
   logic [59:0] table_bm;
   logic [11:0] light_word;
   logic [29:0] table_read;
@@ -190,11 +189,14 @@ module pse_regs #(
     end
   end
 
-  // one copy of the word and the strobes is registered and fanned out to both
-  // halves after the flops, so that few nets cross into the macro channels
+  // The strobes are registered once and fanned out to both halves after the
+  // flops, so that few nets cross into the macro channels. The word is
+  // registered once for each macro column, because one copy driving all
+  // twelve table macros missed setup at the far ones against their early clock.
   always_ff @(posedge capture_clk) begin
     cfg_tab_addr <= req_addr[12:5];
-    table_word_q <= table_word;
+    table_word_q[0] <= table_word;
+    table_word_q[1] <= table_word;
     table_strobe_q <= req_wstrb;
     table_upper_q <= req_addr[2];
   end
@@ -204,8 +206,8 @@ module pse_regs #(
     assign table_bm[bit_index + 30] = table_strobe_q[bit_index / 8] & table_upper_q;
   end
 
-  assign table_din = {table_word_q, table_word_q};
-  assign cfg_tab_din = {4'h0, table_din};
+  assign cfg_tab_din[63:0] = {4'h0, table_word_q[0], table_word_q[0]};
+  assign cfg_tab_din[127:64] = {4'h0, table_word_q[1], table_word_q[1]};
   assign cfg_tab_bm = {4'h0, table_bm};
 
   always_ff @(posedge clk or negedge rst_n) begin
