@@ -71,7 +71,14 @@ ROUTE_INPUTS := $(addprefix $(FLOW_FOLDER),detail_route.mk fill.tcl) tools/route
 FLOORPLAN_INPUTS := $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS), \
   $(shell find $(FLOW_FOLDER) -type f 2>/dev/null))
 
-floorplan_KEY := $(call content_key,$(FLOORPLAN_INPUTS),$(SYNTH_KEY) $(FLOW_MAKE) $(FLOW_HOME) $(LAYOUT_TOOL_VERSION))
+# run-time copies of the SRAM views for the flow, with the A_DOUT capacitance
+# limit in the library's unit (flow/config.mk)
+SRAM_LIB_DIR := $(BUILD)/libs
+SRAM_LIBS := $(foreach master,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
+  $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(KIT_DIR)/lib/$(master)_$(corner).lib))
+SRAM_LIB_FIX := sed -e 's/max_capacitance  *: *"6.4e-14"/max_capacitance : "0.064"/'
+
+floorplan_KEY := $(call content_key,$(FLOORPLAN_INPUTS),$(SYNTH_KEY) $(FLOW_MAKE) $(FLOW_HOME) $(LAYOUT_TOOL_VERSION) $(SRAM_LIB_FIX))
 place_KEY := $(call content_key,$(PLACE_INPUTS),$(floorplan_KEY))
 cts_KEY := $(call content_key,$(CTS_INPUTS),$(place_KEY))
 grt_KEY := $(call content_key,$(GRT_INPUTS),$(cts_KEY))
@@ -85,7 +92,7 @@ stale_stamps = rm -f $(foreach stage,$(1),$(LAYOUT_DIR)/.$(stage)-*)
 # results of a stage and of every later one, which are removed before it runs
 flow_clean = cd $(FLOW_WORK) && rm -rf $(foreach folder,results logs reports,$(addprefix $(folder)/,$(1)))
 
-.PHONY: all synth counts floorplan place cts grt route gds signoff-early ci signoff clean
+.PHONY: all synth counts floorplan place cts grt route gds picture signoff-early ci signoff clean
 
 all: signoff
 
@@ -125,8 +132,11 @@ route: $(call stage_stamp,route)
 gds: $(call stage_stamp,gds)
 
 $(call stage_stamp,floorplan): | $(SYNTH_STAMP)
-	rm -rf $(FLOW_WORK) $(LAYOUT_DIR)
-	mkdir -p $(FLOW_RESULTS) $(LAYOUT_DIR)
+	rm -rf $(FLOW_WORK) $(LAYOUT_DIR) $(SRAM_LIB_DIR)
+	mkdir -p $(FLOW_RESULTS) $(LAYOUT_DIR) $(SRAM_LIB_DIR)
+	for lib in $(SRAM_LIBS); do
+	  $(SRAM_LIB_FIX) $$lib > $(SRAM_LIB_DIR)/$$(basename $$lib)
+	done
 	cp $(SYNTH_DIR)/$(TOP).v $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(SYNTH_DIR)/$(TOP).sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) $(FLOW_RESULTS)/1_synth.odb
@@ -173,14 +183,27 @@ $(call stage_stamp,gds): | $(call stage_stamp,route)
 	cp $(FLOW_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
 	touch $@
 
+# picture of the routed layout, committed as doc/images/layout.png
+PICTURE ?= doc/images/layout.png
+
+picture: gds
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/final.def RESOLUTION=2.5 PICTURE=$(PICTURE) \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
+
 # sign-off
 EARLY_OUT := $(BUILD)/signoff/early
 
 signoff-early: place
 	$(SIGNOFF) --early $(LAYOUT_DIR)/placed.def --out $(EARLY_OUT)
 
+# the whole sign-off run, then the project's own checks on the same layout
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+
 signoff: gds
-	$(SIGNOFF)
+	status=0
+	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1
+	$(MAKE) --no-print-directory checks EM_RUN=$(SIGNOFF_OUT) || status=1
+	exit $$status
 
 # continuous integration: every step runs, and the run fails if any failed
 CI_DIR := $(BUILD)/ci
@@ -201,15 +224,18 @@ ci:
 	    failed=$$((failed + 1))
 	  fi
 	}
-	step function $(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
-	step flow $(MAKE) --no-print-directory grt
+	step function $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+	step flow $(MAKE) --no-print-directory gds
 	# the placed layout where the flow got that far, else the synthesized netlist
 	if [ -f $(LAYOUT_DIR)/placed.def ]; then
 	  step early $(SIGNOFF) --early $(LAYOUT_DIR)/placed.def --out $(EARLY_OUT)
 	else
 	  step early $(SIGNOFF) --early $(SYNTH_DIR)/$(TOP).v --out $(EARLY_OUT)
 	fi
+	step route-check python3 scripts/check_route.py --work $(FLOW_WORK)
+	step equiv $(MAKE) --no-print-directory equiv
 	step flow-logs $(MAKE) --no-print-directory flow-logs
+	step check-cases $(MAKE) --no-print-directory checks-cases
 	if [ -f scripts/check_floorplan.py ]; then
 	  step floorplan-check python3 scripts/check_floorplan.py
 	fi
