@@ -41,6 +41,7 @@ FLOW_SDC := constraints/$(TOP)_flow.sdc
 FLOW_SDC_FILES := $(FLOW_SDC) constraints/$(TOP)_common.sdc
 
 include tools/tools.mk
+include tools/equiv.mk
 include scripts/checks.mk
 
 # Each stage is keyed on a hash of the content of its inputs and of the
@@ -69,7 +70,7 @@ CTS_INPUTS := $(addprefix $(FLOW_FOLDER),clock_tree.mk macro_clock_detach.tcl ma
 GRT_INPUTS := $(addprefix $(FLOW_FOLDER),routing.mk global_route.tcl channel_mouths.tcl)
 ROUTE_INPUTS := $(addprefix $(FLOW_FOLDER),detail_route.mk fill.tcl) tools/route_repair.tcl
 FLOORPLAN_INPUTS := $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS), \
-  $(shell find $(FLOW_FOLDER) -type f 2>/dev/null))
+  $(shell find $(FLOW_FOLDER) -type f 2>/dev/null)) tools/floorplan.tcl
 
 # run-time copies of the SRAM views for the flow, with the A_DOUT capacitance
 # limit in the library's unit (flow/config.mk)
