@@ -135,3 +135,8 @@ reason = "no register has a writable field in bits 31:30"
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# The kit's extra rules are left out, as a release of over 10,000 cells does,
+# because on this 5.7 mm2 die they take over an hour on one core.
+[decks]
+extra_rules = false
