@@ -175,7 +175,7 @@ module pse_mbist #(
   // kept once for each macro group (west column, east column, gradient
   // banks), because one set reaching all 22 macros missed setup at the far
   // ones against their early clock.
-  logic group_pattern [3];
+  logic [2:0] group_pattern;
 
   for (genvar group = 0; group < 3; group++) begin : g_port
     always_ff @(posedge clk or negedge rst_n) begin
