@@ -35,6 +35,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/tools/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/blockages.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/supply_taps.tcl
