@@ -138,3 +138,57 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - 21
      - 0
      - 1.89
+   * - :doc:`009_fit_result_copies`
+     - 21b832c
+     - GDS, sign-off timing
+     - -0.05
+     - -
+     - 0.025
+     - -
+     - 0
+     - 1.86
+   * - :doc:`010_edge_limit`
+     - after 21b832c
+     - global route
+     - -
+     - -
+     - -
+     - 84
+     - 95 (stopped)
+     - 1.92
+   * - :doc:`011_signoff_extraction`
+     - a43372e
+     - GDS, sign-off timing
+     - -0.49
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - :doc:`011_signoff_extraction`
+     - c93ac49
+     - GDS, sign-off timing
+     - -0.29
+     - -0.51
+     - 0.031
+     - -
+     - 0
+     - -
+   * - :doc:`011_signoff_extraction`
+     - f662b0b
+     - GDS, sign-off timing
+     - 0.73
+     - 0.00
+     - 0.019
+     - -
+     - 0
+     - 1.88
+   * - :doc:`012_whole_signoff`
+     - 6c27b5d
+     - GDS, whole sign-off
+     - 0.53
+     - 0.00
+     - 0.048
+     - -
+     - 0
+     - 1.87
