@@ -108,7 +108,13 @@ cells for one macro (64 scan flops of 69 um2, a gate and a comparator tree).
 The 42.2 um between the strips is a soft placement blockage, so that global
 placement leaves its tracks to the nets that leave the channel; buffers
 added by repair can still stand there. Each 10 um gap between back-to-back
-macros is a hard placement blockage. Macros get no placement halo.
+macros is a hard placement blockage. Macros get no placement halo, but the
+rows stop 2.42 um short of each macro's top and bottom edges. A macro's
+n-well ends 0.225 um inside its edge and a row's 0.39 um outside its own, so
+a row whose n-well faced a macro any closer would leave less than the 1.8 um
+of p-well that rule NW.b1 asks between wells on different nets. The first
+whole sign-off run found four such rows, at both ends of the
+``u_sbank0``/``u_sbank1`` channels.
 
 The design review sized the channel for about 190 nets. The current
 netlist asks more of the mouths of the table-copy channels, because the

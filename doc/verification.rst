@@ -67,10 +67,10 @@ bite.
 Mutants and coverage
 --------------------
 
-Sign-off's mutant check catches 29 of 30 mutants over all modules and 14
-of 20 in control logic, against bars of 26 and 14, and coverage reaches
-98.4% of lines and 97.7% of branches. The survivors, each of which gets a
-better test, are listed by the check.
+In the whole sign-off run on the layout of 6c27b5d, the mutant check caught
+96.7% of the mutants over all modules and 90% of those in control logic,
+and coverage reached 98.4% of lines and 97.8% of branches. The survivors,
+each of which gets a better test, are listed by the check.
 
 The project's own checks
 ------------------------
@@ -90,6 +90,17 @@ The project's own checks
        flops, chains and the scan-enable tree, on the placed design
      - a macro turned to a forbidden orientation, ``pt_out[5]`` one track
        off, ``TopMetal2`` as the top routing layer, a broken chain
+   * - ``scripts/check_route.py`` (in ``make ci``)
+     - no violation in the router's last report or its DRC report, no
+       antenna violation, and no negative setup or hold slack in the flow's
+       final report that ``signoff/pending`` does not list
+     - ``tests/cases/route_violations``, a router report with violations
+   * - ``make equiv`` (in ``make ci``)
+     - the flow's last netlist equals the RTL, by a proof with the scan
+       enable held low, scan outputs left out and the SRAM macros compared
+       at their pins (tool notes, Equivalence)
+     - ``make equiv-bad``, the netlist with one gate before the AXI4-Lite
+       read data register changed to its dual
    * - ``check-xprop``
      - no control output is unknown after each reset, four-state RTL
        simulation
@@ -123,8 +134,12 @@ The project's own checks
 Not covered
 -----------
 
-The netlist checks have run on the globally routed netlist only. The
-current-density and trunk checks need a routed layout, which does not exist
-yet. No run exercises a refit count of 1 in the testbench, since that count
-is not built. A core reset during BIST, which ends BIST without the idle
-cycles, is not simulated.
+The current-density check fails on the layout of 6c27b5d (101.2% on two
+Metal1 segments) and is listed as open. Its currents come from the
+sign-off run's grid solution, and the rows that the solver places in the
+standard cells' own supply pins are counted and reported but not judged
+against a wire limit. The equivalence proof leaves glitches on clocks and
+resets and the clock-domain crossings to sign-off. No run exercises a
+refit count of 1 in the testbench, since that count is not built. A core
+reset during BIST, which ends BIST without the idle cycles, is not
+simulated.
