@@ -50,4 +50,3 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 include $(FLOW_DIR)/clock_tree.mk
 include $(FLOW_DIR)/routing.mk
 include $(FLOW_DIR)/detail_route.mk
-export TRUNK_WIDTH_TCL = $(FLOW_DIR)/trunk_width.tcl
