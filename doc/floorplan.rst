@@ -257,8 +257,9 @@ VSS! are joined to them. Its limits are in :doc:`power`.
      - centred on the taps, full height, to the die edge
    * - finer straps
      - TopMetal1
-     - 10 um, VDD and VSS 10 um apart
-     - six pairs in each 584.64 um period between trunk pairs
+     - 5 um, VDD and VSS 5 um apart
+     - twelve pairs in each 584.64 um period between trunk pairs, so that
+       no rail runs more than about 20 um to a stack of its net
    * - datapath straps
      - Metal5
      - 2.5 um

@@ -28,10 +28,12 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_width -spacing [expr {6
   -pitch $period -offset [expr {$period / 2 - 30 - [um [$core xMin]]}] -starts_with POWER \
   -extend_to_boundary
 
-# six pairs of finer TopMetal1 straps between neighbouring trunk pairs
-set fine_width 10.0
-set fine_spacing 10.0
-set fine_pairs 6
+# Twelve pairs of finer TopMetal1 straps between neighbouring trunk pairs. With
+# six pairs of 10 um, the Metal1 rails beside the trunk east of the middle
+# carried just over their current limit at 1.25 times the peak currents.
+set fine_width 5.0
+set fine_spacing 5.0
+set fine_pairs 12
 set trunk_edge [expr {$period / 2 + 30 + $trunk_width / 2}]
 set slot [expr {($period - 60 - $trunk_width) / $fine_pairs}]
 for {set pair 0} {$pair < $fine_pairs} {incr pair} {
