@@ -1,9 +1,10 @@
 # The routed design is extracted and repaired in a few rounds, each one
 # routed and extracted again. The flow's timing aims at sign-off's reading
-# (PNR_AIM in tools.mk), which extracts the slow corner at maximum RC. Setup
+# (set in floorplan.tcl), which extracts the slow corner at maximum RC. Setup
 # repair changes only cells of failing paths, because sizing every cell again
 # on a routed block undid buffers that slew limits needed.
 remove_fillers
+
 repair_routed_timing -setup_margin 0.1 -hold_margin 0.05 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -repair_args {-few_cells -skip_buffer_removal} \
