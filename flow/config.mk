@@ -16,7 +16,10 @@ export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/gds/$(m).gds
 # The SRAM views give A_DOUT a capacitance limit of 6.4e-14 in a library whose
 # unit is 1 pF, a limit that no load meets, so repair gave up on those pins and
 # left 380 fF on some. The flow reads run-time copies with 0.064 pF, the end of
-# the pin's own load table, which the project's Makefile writes.
+# the pin's own load table, which the project's Makefile writes. The copies
+# also limit the SRAM inputs' edges to 0.45 ns at the slow corner, in place
+# of 0.5952 ns, because the fast view allows only 0.38 ns, which repair at the
+# slow corner does not see: two address inputs ended 1.3 ps over it.
 SRAM_LIB_DIR = $(PROJECT_DIR)/build/libs
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_LIB_DIR)/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_LIB_DIR)/$(m)_fast_1p32V_m55C.lib)
