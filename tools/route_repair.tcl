@@ -12,3 +12,4 @@ repair_routed_timing -setup_margin 0.1 -hold_margin 0.05 \
   -route_args $::all_args
 filler_placement $::env(FILL_CELLS)
 check_placement
+source $::env(REROUTE_TCL)
