@@ -53,3 +53,5 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 include $(FLOW_DIR)/clock_tree.mk
 include $(FLOW_DIR)/routing.mk
 include $(FLOW_DIR)/detail_route.mk
+export REROUTE_TCL = $(FLOW_DIR)/reroute.tcl
+export REROUTE_NETS = _007323_
