@@ -192,3 +192,39 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - -
      - 0
      - 1.87
+   * - :doc:`012_whole_signoff`
+     - d43a22a
+     - GDS, whole sign-off
+     - 0.53
+     - 0.00
+     - 0.048
+     - -
+     - 0
+     - 1.87
+   * - :doc:`012_whole_signoff`
+     - 2e9148e
+     - GDS, whole sign-off
+     - 0.28
+     - 0.00
+     - 0.047
+     - -
+     - 0
+     - 1.90
+   * - :doc:`012_whole_signoff`
+     - 497f8c6
+     - GDS, whole sign-off
+     - 0.50
+     - 0.00
+     - 0.0006
+     - -
+     - 0
+     - 1.91
+   * - :doc:`012_whole_signoff`
+     - 0ae6725
+     - GDS, whole sign-off
+     - 0.50
+     - 0.00
+     - 0.0006
+     - -
+     - 0
+     - 1.91
