@@ -312,8 +312,12 @@ most in one rail stack was 0.11 mA, against 0.48 mA for two Via1 cuts.
 A first grid with 20 um trunks and no Metal5 in the datapath dropped
 several times as far, because its finer TopMetal1 straps reached the taps
 only through the rails. These figures were taken on the grid with 5 um
-datapath straps, which crossed rails of the other net, and have not been
-measured again on the present grid.
+datapath straps, which crossed rails of the other net. On the present
+grid, the whole sign-off run on the layout of 0ae6725 read a drop of 0.64%
+on VDD and 0.61% on VSS at 248 mW, and the current-density check put the
+worst Metal1 rail at 93.8% of its derated limit. With six pairs of 10 um
+finer straps in place of twelve of 5 um, a rail beside the VSS trunk east
+of the middle read 101.2% (layout of 6c27b5d).
 
 Routing layers
 --------------

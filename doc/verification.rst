@@ -134,8 +134,8 @@ The project's own checks
 Not covered
 -----------
 
-The current-density check fails on the layout of 6c27b5d (101.2% on two
-Metal1 segments) and is listed as open. Its currents come from the
+The clock trunk check fails on eight router tapers at the pins and is
+listed as open. The current-density check reads its currents from the
 sign-off run's grid solution, and the rows that the solver places in the
 standard cells' own supply pins are counted and reported but not judged
 against a wire limit. The equivalence proof leaves glitches on clocks and

@@ -11,33 +11,31 @@ the sensor.
 
 <img src="doc/images/layout.png" alt="routed layout" width="480">
 
-The picture is the routed layout of commit 6c27b5d (`make picture`),
-with the supply grid hidden: sample banks at the top of both macro columns,
-then the table copies, and the two gradient banks in the south of the
-datapath.
+The picture is the routed layout of commit 0ae6725 (`make picture`), with the
+supply grid hidden: sample banks at the top of both macro columns, then the
+table copies, and the two gradient banks in the south of the datapath.
 
 ## Targets and results
 
-Figures from the whole sign-off run on the layout of commit 6c27b5d
-(`runs/012_whole_signoff.rst`, recorded in `runs/signoff.csv`), unless the
-row names another run.
+Figures from the whole sign-off run on the layout of commit 0ae6725 (run record
+"Whole sign-off runs" in `runs/`, figures in `runs/signoff.csv`) and from
+the project's own checks on the same layout.
 
-| target | required | measured | run |
+| target | required | measured | from |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 3% uncertainty | 7.843 ns (127.5 MHz) | setup slack +0.530 ns, every mode | whole sign-off, 6c27b5d |
-| hold, slow and fast corners, every mode | slack >= 0 | +0.048 ns (fast corner) | whole sign-off, 6c27b5d |
-| throughput, sustained workload | 1 pixel a cycle | 1.00 | testbench, whole sign-off |
-| normal and albedo after the bank read | within 36 core cycles | 34 cycles (RTL and routed netlist) | testbench, `check-latency-netlist` |
-| pass-through latency | exactly 2 fabric cycles | 2 | testbench, `check-latency-netlist` |
-| cell count | about 115,000 | 124,491 synthesized, 142,163 placed | whole sign-off, 6c27b5d |
-| outline | 3:2, 62% utilization | 2923.2 x 1948.8 um, 61.4% | `scripts/check_floorplan.py`, 6c27b5d |
-| static IR drop at the workload's power | 1.6% (2% at 1.25 x peak) | 0.74% | whole sign-off, 6c27b5d |
-| supply wires and vias, 1.25 x peak current | 60% of the LEF's DC limit | 101.2% on two Metal1 segments (miss) | `check-em`, 6c27b5d |
-| clk_core trunk, pin to first buffer tier | twice minimum width | 0.4 um throughout after d43a22a; six 0.2 um router tapers before | `check-trunk` |
-| DRC (kit's main rules) and LVS | clean | clean | whole sign-off, 6c27b5d |
-| power, peak workload, typical corner | - | 246 mW | whole sign-off, 6c27b5d |
-| memory BIST on the routed netlist | all 22 macros pass | pass, and two stuck bits found | `check-bist-netlist` |
-
+| core clock at the slow corner, 5% OCV, 3% uncertainty | 7.843 ns (127.5 MHz) | setup slack +0.503 ns, every mode | sign-off |
+| hold, slow and fast corners, every mode | slack at least 0 | +0.0006 ns (fast corner) | sign-off |
+| throughput, sustained workload | 1 pixel a cycle | 1.00 | testbench in sign-off |
+| normal and albedo after the bank read | within 36 core cycles | 34 cycles, RTL and routed netlist | testbench, `check-latency-netlist` |
+| pass-through latency | exactly 2 fabric cycles | 2, RTL and routed netlist | testbench, `check-latency-netlist` |
+| cell count | about 115,000 | 124,491 synthesized, 145,868 placed | sign-off |
+| outline | 3:2 at 62% utilization | 2923.2 x 1948.8 um at 61.7% | `scripts/check_floorplan.py` |
+| static IR drop | 1.6% at the workload's power (2% at 1.25 times peak) | 0.64% | sign-off |
+| supply wires and vias at 1.25 times peak current | 60% of the LEF's DC limit | 93.8% at worst (a VSS Metal1 rail) | `check-em` |
+| clk_core trunk, pin to first buffer tier | twice minimum width | 0.4 um except eight router tapers of 0.2 um at the pins (miss) | `check-trunk` |
+| DRC (kit's main rules), LVS, antennas | clean | clean | sign-off |
+| memory BIST on the routed netlist | all 22 macros pass | pass, and two injected stuck bits found | `check-bist-netlist` |
+| power, peak workload, typical corner | none | 248 mW | sign-off |
 
 The block is one level, so no flat timing across a hierarchy applies: every
 check times the whole block as it is.
@@ -45,38 +43,40 @@ check times the whole block as it is.
 ## RTL freeze
 
 The RTL is frozen at 71c8d7a. Later RTL changes need a reason from a
-report, a review or a failing test. At freeze the placed standard-cell area
-is 1.823 mm2 (scan flops, ties and port buffers, no filler), and the 3:2
+report, a review or a failing test. The placed standard-cell area is 1.823
+mm2 on the first layout of the frozen RTL (6c27b5d) and 1.830 mm2 on the
+layout of 0ae6725 (scan flops, ties and port buffers, no filler). The 3:2
 outline that 62% utilization gives, in the steps of the floorplan chapter,
-is 2923.2 x 1948.8 um, die_area_um2 = 5,696,732, at 61.4%.
-
+is 2923.2 x 1948.8 um, die_area_um2 = 5,696,732, at 61.4% and 61.7%.
 
 ## What is closed and what is open
 
-Closed: the whole sign-off run on the layout of 6c27b5d gives
-`SIGNOFF PASS` (29 checks passed, 5 not applicable). CI (`make ci`) runs the
-flow at full size to the merged GDS, the router and slack check, `signoff
-run --early` on the placed design, and the equivalence proof of the routed
-netlist against the RTL, and it passed on a clean clone of 6c27b5d in 11
-minutes. The project's own checks pass on that layout except the two below.
+Closed: the whole sign-off run on the layout of 0ae6725 gives `SIGNOFF
+PASS` (29 checks passed, 5 not applicable). Hold passes by only 0.6 ps, on
+a sample-bank data input at the fast corner. CI (`make ci`) passed on a
+clean clone of 0ae6725 in about 15 minutes, and its flow rebuilt the same
+routed netlist as the one signed off. The whole run was made on a saved
+copy of the layout that `make gds` built from that commit
+(`signoff run signoff/tarnow_pse.toml -D build=COPY --record`), and the
+project's own checks on the same layout; `make signoff`, which does both in
+one command, has not been run from a clean checkout. The project's own
+checks pass except the clock trunk below.
 
 Open, each listed in `signoff/pending`:
 
-- `supply_em`: the current-density check reads 101.2% of the derated limit
-  on two Metal1 segments of a VSS rail beside the VSS trunk east of the
-  middle (99.0% on VDD). The block is not signed off until it passes.
-- `clock_trunk`: on 6c27b5d the router left six tapered stubs of 0.2 um on
-  the clk_core trunk at the port and at the first-tier buffers. The flow
-  now writes them again on the trunk rule (d43a22a).
+- `clock_trunk`: eight of the 26 routed segments of the clk_core trunk
+  are router tapers of 0.2 um at the pins (the port and the first-tier
+  buffers), against the 0.4 um that the trunk must have. Widening them
+  after routing broke Metal5 spacing at the port, so the step was taken
+  out again.
 - `limit_cells` and `limit_ir_drop`: two locked limits that do not state
-  the requirements (the cell limit is twice the block's size, and the IR
-  limit leaves the chip's grid no share of the 2%).
+  the requirements. The cell limit is twice the block's size, and the IR
+  limit leaves the chip's grid no share of the 2%.
 
 Not built yet: the hand-off views other than the GDS (LEF abstract,
 Liberty by corner, SPEF and the write-out netlist) and their make targets.
 The whole sign-off leaves out the kit's extra DRC rules, as a release of
-this size does.
-
+this size does (`[decks] extra_rules = false`).
 
 ## Using the repository
 
