@@ -60,7 +60,8 @@ copy of the layout that `make gds` built from that commit
 (`signoff run signoff/tarnow_pse.toml -D build=COPY --record`), and the
 project's own checks on the same layout; `make signoff`, which does both in
 one command, has not been run from a clean checkout. The project's own
-checks pass except the clock trunk below.
+checks pass except the clock trunk below, so the block is not yet signed
+off in full.
 
 Open, each listed in `signoff/pending`:
 
