@@ -55,13 +55,15 @@ Closed: the whole sign-off run on the layout of 0ae6725 gives `SIGNOFF
 PASS` (29 checks passed, 5 not applicable). Hold passes by only 0.6 ps, on
 a sample-bank data input at the fast corner. CI (`make ci`) passed on a
 clean clone of 0ae6725 in about 15 minutes, and its flow rebuilt the same
-routed netlist as the one signed off. The whole run was made on a saved
-copy of the layout that `make gds` built from that commit
-(`signoff run signoff/tarnow_pse.toml -D build=COPY --record`), and the
-project's own checks on the same layout; `make signoff`, which does both in
-one command, has not been run from a clean checkout. The project's own
-checks pass except the clock trunk below, so the block is not yet signed
-off in full.
+routed netlist as the one signed off. The whole run with `--record` was made
+on a saved copy of the layout that `make gds` built from that commit.
+`make signoff` was then run on a clean clone of 0ae6725: it rebuilt the
+same layout, and every sign-off check passed, or was not applicable
+there (`lock`), but `record`, which compared
+the cell area (1.915 mm2) with the figure committed before that layout
+(1.871 mm2, from 6c27b5d). The figures of 0ae6725 were recorded after it,
+in e7d17ab. Its own checks gave 6 passed and 1 failed (`check-trunk`),
+so the block is not yet signed off in full.
 
 Open, each listed in `signoff/pending`:
 
