@@ -15,14 +15,13 @@ Limits
 ------
 
 Static IR drop must stay within 2% of the supply on each rail at 1.25 times
-the peak workload's power. The drop scales with current, so sign-off, which
-runs at the workload's own power, holds the block to 1.6%.
+the peak workload's power. The drop scales with current, so that is 1.6%
+at the workload's own power, at which sign-off runs.
 
 The chip's TopMetal2 grid and bumps add their own drop to the block's, so
-the two levels share the 2%. The locked limit gives the whole of it to the
-block. The block is designed to use at most 1.2% at the workload's power,
-which leaves 0.4% (0.5% at 1.25 times peak) for the chip's grid down to the
-taps.
+the two levels share the 2%. The block keeps at most 1.2% at the workload's
+power, which is the locked limit that sign-off holds it to, and leaves 0.4%
+(0.5% at 1.25 times peak) for the chip's grid down to the taps.
 
 Electromigration is checked at 1.25 times the peak currents against 60% of
 the technology LEF's DC current density, for a 15-year life at a 125 C

@@ -3,8 +3,9 @@ kit = "ihp-sg13g2"
 cells = 230000
 
 [limits]
-# 2% of the supply at 1.25 times the peak workload's power
-ir_drop_pct = 1.6
+# 2% of the supply at 1.25 times the peak workload's power is 1.6% at that
+# power, of which the block keeps 1.2% and the chip's grid down to the taps 0.4%
+ir_drop_pct = 1.2
 
 [routing]
 top_layer = "TopMetal1"
@@ -80,3 +81,8 @@ max = 36
 figure = "bench_pt_latency_cycles"
 min = 2
 max = 2
+
+# the 3:2 outline that 62% utilization gives at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5697000

@@ -30,7 +30,7 @@ the project's own checks on the same layout.
 | pass-through latency | exactly 2 fabric cycles | 2, RTL and routed netlist | testbench, `check-latency-netlist` |
 | cell count | about 115,000 | 124,491 synthesized, 145,868 placed | sign-off |
 | outline | 3:2 at 62% utilization | 2923.2 x 1948.8 um at 61.7% | `scripts/check_floorplan.py` |
-| static IR drop | 1.6% at the workload's power (2% at 1.25 times peak) | 0.64% | sign-off |
+| static IR drop | 1.2% at the workload's power (the block's share of 2% at 1.25 times peak) | 0.64% | sign-off |
 | supply wires and vias at 1.25 times peak current | 60% of the LEF's DC limit | 93.8% at worst (a VSS Metal1 rail) | `check-em` |
 | clk_core trunk, pin to first buffer tier | twice minimum width | 0.4 um except eight router tapers of 0.2 um at the pins (miss) | `check-trunk` |
 | DRC (kit's main rules), LVS, antennas | clean | clean | sign-off |
@@ -72,9 +72,6 @@ Open, each listed in `signoff/pending`:
   buffers), against the 0.4 um that the trunk must have. Widening them
   after routing broke Metal5 spacing at the port, so the step was taken
   out again.
-- `limit_cells` and `limit_ir_drop`: two locked limits that do not state
-  the requirements. The cell limit is twice the block's size, and the IR
-  limit leaves the chip's grid no share of the 2%.
 
 Not built yet: the hand-off views other than the GDS (LEF abstract,
 Liberty by corner, SPEF and the write-out netlist) and their make targets.
