@@ -1202,20 +1202,68 @@ module tb_tarnow_pse;
 
   // runs
 
+  // pass-through input at each fabric edge of the workload, for its stimulus report
+  realtime pt_edge_times [$];
+  logic [143:0] pt_edge_changes [$];
+
   task automatic run_workload();
     real pixels_per_cycle;
     longint stream_start_edge;
+    real peak_start_ns;
+    real peak_end_ns;
+    int lines_before;
+    int both_before;
+    int valid_before;
+    int window_pixels;
+    int window_both;
+    int pt_edges = 0;
+    int pt_held = 0;
+    longint pt_bit_changes = 0;
+    logic [143:0] pt_changed = '0;
     choose_config(45.0, 64, 4000, 90, 120, 40, 32'h5EED_0001);
     for (int index = 0; index < 5; index++) make_textured(index, index);
     start_run();
+    fork
+      begin
+        logic [143:0] pt_before = pt_in;
+        forever begin
+          @(posedge clk_fab);
+          pt_edge_times.push_back($realtime);
+          pt_edge_changes.push_back(pt_in ^ pt_before);
+          pt_before = pt_in;
+        end
+      end
+    join_none
     load_config();
     load_rows(rows_for(0, 5));
+    lines_before = lines_done;
+    both_before = both_pass_pixels;
+    valid_before = valid_pixels;
     run_lines(0, 5);
     stream_start_edge = run_from;
     wait_outputs();
-    if (both_pass_pixels * 10 < valid_pixels * 8)
-      report_error($sformatf("bench: only %0d of %0d pixels reject in both passes", both_pass_pixels, valid_pixels));
-    $display("workload: %0d of %0d valid pixels reject in both passes", both_pass_pixels, valid_pixels);
+    peak_start_ns = (real'(stream_start_edge) - 0.5) * period_ns;
+    peak_end_ns = (real'(ct_last_edge) - 0.5) * period_ns;
+
+    // rejection and pass-through stimulus inside the peak window
+    window_pixels = (lines_done - lines_before) * PIXELS;
+    window_both = both_pass_pixels - both_before;
+    if (window_both * 10 < window_pixels * 8)
+      report_error($sformatf("bench: only %0d of %0d pixels reject in both passes", window_both, window_pixels));
+    $display("workload: %0d of %0d pixels of the peak window (%0.1f%%, %0d valid) reject in both refit passes",
+             window_both, window_pixels, 100.0 * window_both / window_pixels, valid_pixels - valid_before);
+    foreach (pt_edge_times[k])
+      if (pt_edge_times[k] >= peak_start_ns && pt_edge_times[k] <= peak_end_ns) begin
+        pt_edges++;
+        if (pt_edge_changes[k] == '0) pt_held++;
+        pt_changed |= pt_edge_changes[k];
+        pt_bit_changes += $countones(pt_edge_changes[k]);
+      end
+    if (pt_edges == 0 || pt_held != 0 || pt_changed != '1)
+      report_error($sformatf("bench: pt_in held over %0d of %0d fabric cycles, %0d bits never changed",
+                             pt_held, pt_edges, 144 - $countones(pt_changed)));
+    $display("workload: pt_in unchanged in %0d of %0d fabric cycles of the peak window, %0d of 144 bits changed, %0.1f bits a cycle",
+             pt_held, pt_edges, $countones(pt_changed), real'(pt_bit_changes) / real'(pt_edges));
     stop_and_drain();
     check_status(32'h21);
     axi_read(LINE_ERRORS);
@@ -1227,8 +1275,8 @@ module tb_tarnow_pse;
     $display("FIGURE na_latency_cycles %0d", na_latency);
     $display("FIGURE pt_latency_cycles %0d", pt_latency());
     // window of the sustained stream, from its first beat to its last curvature word
-    $display("FIGURE peak_start_ns %0.1f", (real'(stream_start_edge) - 0.5) * period_ns);
-    $display("FIGURE peak_end_ns %0.1f", (real'(ct_last_edge) - 0.5) * period_ns);
+    $display("FIGURE peak_start_ns %0.1f", peak_start_ns);
+    $display("FIGURE peak_end_ns %0.1f", peak_end_ns);
   endtask
 
   task automatic run_resets();
