@@ -65,7 +65,7 @@
       "tb/pse_scene_pkg.sv",
       "tb/tb_tarnow_pse.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "plusargs": [
       "+test=workload",
@@ -77,7 +77,9 @@
       "+test=first_lines",
       "+test=axi_reset",
       "+test=mbist",
-      "+test=tables"
+      "+test=tables",
+      "+test=axi_races",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

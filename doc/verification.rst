@@ -58,11 +58,32 @@ specification gives.
        refused during BIST, RUN cleared, tables reloaded afterwards.
    * - ``test=tables``
      - Load and read-back of each table copy, with byte strobes.
+   * - ``test=axi_races``
+     - A write and a read offered together, and with the write's address
+       or data late. The core reset at each of the six core edges after a
+       write's handshake, to a register and to a table word. BIST entry
+       from four edges before to four after the edge that takes a table
+       write, a table read or a light-vector write, and BIST exit around a
+       table write, each with the row read back afterwards.
+   * - ``test=restart``
+     - RUN written with 1 while set, and stop and restart back to back in
+       the middle of a line and just after a line's last beat, with the
+       line count and both error counts.
 
-All ten runs take about 23 s in the sign-off command's bench check. With a
-deliberately wrong bench (an output or a response expected one cycle late,
-or seed entry 16 set to 4034) the runs fail, which shows that the checks
-bite.
+The sign-off command's bench check builds and runs all twelve in 21 to
+24 s, of which about 3 s are simulation, on the change that added the last
+two.
+With a deliberately wrong bench (an output or a response expected one cycle
+late, or seed entry 16 set to 4034) the runs fail, which shows that the
+checks bite. The last two runs also failed on each of nine wrong
+expectations, one at a time: a read sampled one ``clk_axi`` cycle late, a
+table write cut by the core reset expected to land one edge later, a
+register expected to keep a write across the core reset, a transfer taken
+after T0 expected to pass, table read-back data off by one bit, the BIST
+exit's answers taken the wrong way round, the line count expected to clear
+when RUN is written with 1 while set, the curvature of the line before a
+restart expected to leave, and the first line after a restart expected to
+send no curvature with the next one.
 
 Mutants and coverage
 --------------------
@@ -142,4 +163,14 @@ against a wire limit. The equivalence proof leaves glitches on clocks and
 resets and the clock-domain crossings to sign-off. No run exercises a
 refit count of 1 in the testbench, since that count is not built. A core
 reset during BIST, which ends BIST without the idle cycles, is not
-simulated.
+simulated, and neither are the core and AXI4-Lite resets together in
+mid-transfer. No run checks the edge at which a read of STATUS or
+LINE_ERRORS sees a value that changes under it, and the BIST exit in
+``test=axi_races`` checks that each answer matches its effect, not the
+edge at which configuration is taken again.
+
+The specification's reset table says that a transfer which the core had
+taken has no effect after a core reset. A table write whose reset falls
+after the second core edge from its handshake lands all the same, with
+SLVERR, as :doc:`interface` states, and ``test=axi_races`` holds the RTL to
+the interface.

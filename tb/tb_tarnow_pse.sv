@@ -2172,6 +2172,8 @@ module tb_tarnow_pse;
     axi_read(table_address(1, 8'hC3, 7), 5);
   endtask
 
+  `include "interface_cases.svh"
+
   // selection
 
   initial begin
@@ -2188,6 +2190,8 @@ module tb_tarnow_pse;
       "axi_reset": run_axi_reset();
       "mbist": run_mbist();
       "tables": run_tables();
+      "axi_races": run_axi_races();
+      "restart": run_restart();
       default: report_error($sformatf("no run named %s", test_name));
     endcase
     wait_outputs();
