@@ -253,9 +253,8 @@ wire to its neighbour and one gate.
      - 4.0
      - 4.5
 
-``clk_axi`` must reach its port within 0.2 ns of ``clk_core``, early or
-late. The paths between the two domains inside the block are timed with
-that skew on top of the clock uncertainty.
+The skew that the chip must hold between ``clk_axi`` and ``clk_core`` is
+given in :doc:`integration`.
 
 Sample stream
 -------------
@@ -294,11 +293,17 @@ of reset and no response is owed, it samples the valid inputs at each
   one cycle.
 
 A read and a write offered together are therefore answered write first,
-while a write address that waits for its data lets a read go ahead. The core takes the transfer at the first ``clk_core`` edge after the
-handshake. The response (``s_axil_bvalid`` or ``s_axil_rvalid``) rises with
-the third ``clk_axi`` edge after the handshake edge, for every address and every outcome, and falls at the edge at which
+and while a write's address or data is still missing, a read goes ahead.
+The response (``s_axil_bvalid`` or
+``s_axil_rvalid``) rises with the third ``clk_axi`` edge after the handshake
+edge, for every address and every outcome, and falls at the edge at which
 its ready is high. The slave samples the valids again from the edge after
 that.
+
+Counting from the handshake edge H, the core takes a transfer at the
+``clk_core`` edge H+1. A write is performed at H+2, the edge at which a
+table write also reaches the table macros, and a register read returns the
+value from before H+2.
 
 Resets and the AXI4-Lite port
 -----------------------------
@@ -309,20 +314,21 @@ Resets and the AXI4-Lite port
    * - event
      - what the port does
    * - ``rst_axi_n`` low
-     - ready and valid outputs are 0 from the first ``clk_axi`` edge on. A transfer that the core has taken
-       completes inside the core.
+     - Ready and valid outputs are 0 from the first ``clk_axi`` edge on. A
+       transfer that the core has taken completes inside the core, and its
+       response is not sent.
    * - ``rst_axi_n`` rises before ``clk_axi`` edge A1
-     - valids are first sampled at A3, so the first handshake is at A4.
+     - Valids are first sampled at A3, so the first handshake is at A4.
    * - ``rst_core_n`` low
-     - no ready rises. A handshake that was already offered goes through,
-       and that transfer and any owed response complete with SLVERR, unless
-       ``rst_core_n`` falls after the fifth ``clk_core`` edge from the
-       handshake, when the core has already answered and its response is
-       sent as it was. A
-       register write has no effect; a table write that reached the macros
-       before the reset may have landed.
+     - No ready rises. A handshake that was already offered goes through.
+       Its response is SLVERR when ``rst_core_n`` falls before the
+       ``clk_core`` edge H+5, and the core's own answer when it falls
+       later. A register write has no effect, since the reset clears the
+       register. A table write has landed in all three copies when the reset
+       falls after H+2, and has not when it falls earlier, whatever the
+       response.
    * - ``rst_core_n`` rises before ``clk_core`` edge C1
-     - the core is ready from C3 (from C1 in scan mode, where the
+     - The core is ready from C3 (from C1 in scan mode, where the
        synchronizer is bypassed). Valids are first sampled at the first
        ``clk_axi`` edge after that, and the handshake is at the next one.
        In scan mode a core reset pulse must span a ``clk_core`` edge.
@@ -330,7 +336,11 @@ Resets and the AXI4-Lite port
 Register map
 ------------
 
-Byte addresses; every register is 32 bits, and unused bits read 0.
+Byte addresses. Every register is 32 bits, and unused bits read 0. In a
+12-bit field ``s_axil_wstrb[0]`` writes bits [7:0] and ``s_axil_wstrb[1]``
+bits [11:8], and in a table word each strobe writes its own byte. RUN is
+written only with ``s_axil_wstrb[0]`` set, and a CTRL write without it
+changes nothing and ends with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +358,7 @@ Byte addresses; every register is 32 bits, and unused bits read 0.
    * - 0x0004
      - STATUS
      - ro
-     - 1
+     - 0x1
      - [0] DRAINED, [1] BIST_ACTIVE, [2] BIST_DONE, [3] BIST_FAIL, [5:4] LINE_COUNT
    * - 0x0008
      - SHADOW_LEVEL
@@ -397,19 +407,21 @@ Byte addresses; every register is 32 bits, and unused bits read 0.
      - coefficients ``3w``, ``3w+1``, ``3w+2`` of the row in [9:0], [19:10], [29:20]
 
 ``rw, stopped`` means that a write is performed, and a table read
-answered, only while RUN is clear, DRAINED is set and BIST is not active.
-Otherwise the transfer ends with SLVERR and changes nothing, and a read
-returns 0. Registers other than tables read back at any time. A write to
-any table copy's window writes that row and word of all three copies, and
-a read returns the named copy. Coefficient ``j`` of a row is ``P[j/8][j mod
-8]``.
+answered, only while RUN is clear, DRAINED is set and BIST is not active at
+the edge at which the core takes the transfer. Otherwise the transfer ends
+with SLVERR and changes nothing, and a read returns 0. Registers other than
+tables read back at any time. A write to any table copy's window writes
+that row and word of all three copies, and a read returns the named copy.
+Coefficient ``j`` of a row is ``P[j/8][j mod 8]``.
 
 Writes to STATUS, LINE_ERRORS or BIST_FAIL_MAP, transfers to unmapped
-addresses, and a write to CTRL while BIST is active (including one taken at
-the entry edge), end with SLVERR and no effect. With a refit count of 1 the
-window of copy 2 is unmapped and fail-map bits 18 to 21 read 0. A write that sets RUN from 0 clears the line count. The counters and
-the fail map are cleared only by the core reset, and the fail map also when
-BIST starts.
+addresses (among them 0x0024 to 0x00FC, the fourth word of each light,
+0x0180 to 0x7FFC and 0xE000 to 0xFFFC), and a CTRL write that the core
+takes while BIST is active or at the edge at which BIST becomes active, end
+with SLVERR and no effect. With a refit count of 1 the window of copy 2 is
+unmapped and fail-map bits 18 to 21 read 0. A write that sets RUN from 0
+clears the line count. The counters and the fail map are cleared only by
+the core reset, and the fail map also when BIST starts.
 
 The fail-map bits are: 0 to 7 the sample banks ``u_sbank0`` to ``u_sbank7``,
 8 and 9 the gradient banks, 10 to 13 table copy 0, 14 to 17 copy 1, 18 to
@@ -417,30 +429,133 @@ The fail-map bits are: 0 to 7 the sample banks ``u_sbank0`` to ``u_sbank7``,
 
 DRAINED is set when RUN is clear, no beat is left in the sample writer, no
 line is being read, and no pixel is in the fit, normalisation or surface
-pipelines. A line whose curvature is
-still owed does not count, since that curvature never leaves after a stop.
+pipelines. A line whose curvature is still owed does not count, since that
+curvature never leaves after a stop.
 
 Where requests meet
 -------------------
+
+Every row names the testbench runs (``+test=NAME``) that show it. BIST
+entry is at edge T0 as defined in :doc:`specification`, and H is the
+handshake edge of the transfer in question.
 
 .. list-table::
    :header-rows: 1
 
    * - requests
      - outcome
-   * - configuration write or table read while lines stream
-     - SLVERR, no change, the stream is unaffected
-   * - table write
-     - all three copies take the same row and word in one cycle
-   * - read and write offered together
-     - write first
-   * - core reset with a transfer owed
-     - SLVERR, no effect
-   * - AXI reset alone during a write
-     - the write is lost before the core takes it, or lands whole after
-   * - BIST entry during streaming
-     - RUN clears, the open line is abandoned, pixels in flight are dropped
-   * - configuration during BIST
-     - SLVERR, no change
-   * - beat with ``smp_sol`` while a line is open
+     - runs
+   * - table write, table read, or a write of a level, threshold, nz floor
+       or light vector, while RUN is set or the engine is not drained
+     - SLVERR at the usual response edge, no change, streams unaffected
+     - ``config_stream``
+   * - table reads of the fit pipeline and table access over AXI4-Lite
+     - never meet, because AXI4-Lite reaches the tables only while the
+       engine is stopped and drained
+     - ``config_stream``
+   * - table write through one window
+     - all three copies take the same row and word at the same edge
+     - ``tables``
+   * - write and read offered at the same ``clk_axi`` edge, to one register
+       or one table word
+     - write first, and the read returns the written value. The read is
+       sampled at the edge after the write's response handshake.
+     - ``tables``, ``axi_races``
+   * - write address without its data, or data without their address, and
+       a read
+     - read first, answered with the old value. The write is sampled from
+       the edge after the read's response handshake, once both its valids
+       are high.
+     - ``axi_races``
+   * - writes to one register or table word back to back, with byte strobes
+     - performed in order, and a byte without its strobe keeps the value of
+       the write before
+     - ``tables``
+   * - CTRL written with RUN set while RUN is set
+     - no change, the line count is not cleared, streams go on
+     - ``restart``
+   * - CTRL cleared and set again back to back while lines stream
+     - The open line is abandoned and counted as short. Beats between the
+       two writes are ignored, and beats after the second without
+       ``smp_sol`` count as extra. The second write clears the line count.
+       A line whose pixel 0 reached the surface unit before the clear
+       finishes as it began, and one whose pixel 0 arrives after it is the
+       first line after the start.
+     - ``restart``
+   * - RUN cleared in mid-line, or within two edges of a line's last beat
+     - the open line is abandoned, complete lines leave whole, and DRAINED
+       follows their last output
+     - ``lines``, ``first_lines``, ``config_stream``
+   * - a beat at the edge before RUN takes effect
+     - ignored and not counted
+     - every run that streams lines
+   * - a beat with ``smp_sol`` while a line is open
      - the open line is abandoned, the new one starts
+     - ``lines``
+   * - ``rst_core_n`` with a read owed
+     - SLVERR and 0, or the core's answer when the reset falls after H+5
+     - ``resets``
+   * - ``rst_core_n`` with a write owed, to a register or a table word
+     - as given in the reset table above, for resets falling between H and
+       H+6
+     - ``axi_races``
+   * - ``rst_core_n`` after the readies rise and before the handshake
+     - the handshake goes through, SLVERR, and a table write does not land
+     - ``resets``
+   * - ``rst_axi_n`` alone during a write, at every phase of ``clk_core``
+     - the write is lost before the core takes it, or lands whole after.
+       A write answered OKAY has landed.
+     - ``axi_reset``
+   * - ``rst_axi_n`` alone after a read's handshake
+     - no response, nothing changes, and the first access after the
+       release is answered
+     - ``resets``
+   * - ``rst_fab_n`` alone while the pass-through bus runs
+     - ``pt_out`` is 0 from the reset, and the bus runs again from F3 after
+       the release
+     - ``resets``
+   * - ``rst_core_n`` alone in mid-line
+     - valid and sol outputs clear, tables and banks keep their contents,
+       and the first line after the restart sends no curvature
+     - ``resets``, ``first_lines``
+   * - BIST entry while lines stream
+     - RUN clears, the open line is abandoned, a line completing at entry is
+       not read out, and pixels in flight are dropped
+     - ``mbist``
+   * - BIST entry and a CTRL write
+     - taken before T0, the write is performed and RUN is then cleared by
+       BIST; taken at T0 or later, SLVERR
+     - ``mbist``
+   * - BIST entry and another configuration transfer (table write, table
+       read, light vector, level)
+     - taken before T0, performed or answered; taken at T0, either, and the
+       response says which; taken from T1 on, SLVERR and no change
+     - ``axi_races``, ``mbist``
+   * - configuration during BIST, before and after ``test_mbist_done``
+     - SLVERR and no change; registers other than tables read back
+     - ``mbist``
+   * - BIST exit and a table write
+     - refused while BIST is active at the edge that takes it, and
+       performed after that. The response says which.
+     - ``axi_races``
+   * - beats during BIST and at its exit
+     - ignored
+     - ``mbist``
+   * - BIST and functional access to one macro
+     - no access in the cycle before or after a change of ``A_BIST_EN``,
+       which an assertion in each SRAM wrapper checks in every run
+     - ``mbist``, ``axi_races``
+   * - sample-bank reads of line n and writes of line n+2
+     - never at one bank in one cycle, which an assertion in the bank
+       reader checks in every run
+     - ``workload``
+   * - read of STATUS or LINE_ERRORS while the value changes
+     - order free. The read returns the value at H+2.
+     - no run checks the edge
+   * - ``rst_core_n`` during BIST
+     - BIST ends at once, without the idle cycles, and the macro contents
+       are undefined
+     - not simulated
+   * - ``rst_core_n`` and ``rst_axi_n`` together in mid-transfer
+     - each acts as it does alone, and no response is sent
+     - not simulated
