@@ -2,49 +2,257 @@ Integration notes
 =================
 
 The chip places two copies of ``tarnow_pse`` side by side, one for each half
-of the sensor. The block is handed over as GDS, LEF abstract, Liberty views
-at the slow, typical and fast corners, the routed netlist, SPEF and the
-SDC of each mode.
+of the sensor. Both copies are the same hardened block, with the same
+views, constraints and test procedures. The ports and registers are
+specified in :doc:`interface`.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views from the routed database of the
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corners and variants
+   * - GDS
+     - one
+   * - LEF abstract
+     - one
+   * - Liberty timing model
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+       -40 C)
+   * - routed Verilog netlist
+     - with supply pins, for LVS and power, and without, for simulation
+       and timing
+   * - SPEF
+     - one for each extraction corner
+   * - SDC
+     - one for each mode: ``func``, ``shift`` and ``mbist``
+
+The clocks, case analysis, port budgets and exceptions of each mode are
+described in :doc:`constraints`.
 
 Placement of the two copies
 ---------------------------
 
+The die is 2923.2 x 1948.8 um. Both copies are placed in the same
+orientation, the west copy's east edge facing the east copy's west edge.
+Neither copy can be mirrored east to west, because the pass-through bus
+runs west to east.
+
 The 144-bit pass-through bus enters west and leaves east in the same bit
 order, with ``pt_out[i]`` at the height of ``pt_in[i]``, so the wires between
-the copies run straight. Neither copy can be mirrored, because the bus runs
-west to east, and the west copy's AXI4-Lite pins on its east edge then face
-the east copy. The chip must therefore keep a routing channel of at least
-80 um between the copies.
+the copies run straight. The west copy's AXI4-Lite pins on its east edge
+then face the east copy, so the chip must keep a routing channel of at
+least 80 um between the copies. In the layout of 0ae6725 the pins lie as
+follows:
 
-The pass-through wire across that channel has 1.2 ns at 100 MHz: the period
-of 10.0 ns less the block's output budget of 4.5 ns, its input budget of
-4.0 ns, and 0.3 ns of clock uncertainty.
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - place (um)
+     - layer
+   * - ``pt_in[143:0]``, ``pt_out[143:0]``
+     - west, east
+     - y = 1320.06 to 1440.18, 0.84 apart, bit 0 lowest
+     - Metal5
+   * - ``s_axil_*``, ``clk_axi``, ``rst_axi_n``
+     - east
+     - y = 1028.16 to 1124.76
+     - Metal5
+   * - ``clk_core``, ``clk_fab``, ``rst_core_n``, ``rst_fab_n``
+     - north
+     - x = 1449.60 to 1473.60
+     - Metal4
+   * - ``smp_*``
+     - north
+     - x = 1207.20 to 1716.00
+     - Metal4
+   * - ``na_*``, ``ct_*``, ``test_mode``, ``test_se``, ``test_mbist_*``
+     - south
+     - x = 1262.40 to 1684.80
+     - Metal4
+   * - ``test_si``, ``test_so``
+     - south
+     - x = 813.12 to 2110.56
+     - Metal4
+
+The block routes every layer from Metal1 to TopMetal1, so the chip reaches
+it over the top only on TopMetal2, with its supply grid.
+
+Pass-through crossing
+---------------------
+
+The block's pass-through budgets are 4.0 ns in and 4.5 ns out on
+``clk_fab``, counted from the mean clock arrival at the block's registers.
+The wire from the west copy's ``pt_out`` to the east copy's ``pt_in``
+therefore has
+
+.. code-block:: text
+
+   10.0 ns (period) - 4.5 ns (output) - 4.0 ns (input) - 0.3 ns (uncertainty) = 1.2 ns
+
+at 100 MHz. The 1.2 ns assume that ``clk_fab`` reaches the registers of
+both copies at the same time. Any skew of ``clk_fab`` between the copies'
+ports must come out of it, and the chip times this wire itself, since it
+lies outside both blocks.
 
 Clocks
 ------
 
-``clk_axi`` must be ``clk_core`` divided by two, with rising edges aligned,
-and must arrive at its port within 0.2 ns of ``clk_core``, early or late.
-The block's paths between the two domains are signed off with that skew,
-and its Liberty model does not show them, so the chip must hold this skew
-as a constraint of its own clock tree.
+``clk_core`` runs at 127.5 MHz (7.843 ns). ``clk_axi`` must be ``clk_core``
+divided by two in the chip, with rising edges aligned, and must arrive at
+its port within 0.2 ns of ``clk_core`` at its port, early or late. The
+paths between the two domains inside the block are signed off with that
+skew, and the block's Liberty model does not show them, so the chip must
+hold the skew as a constraint of its own clock tree at each copy.
 
-``clk_fab`` is asynchronous to both and needs no relation to them.
+``clk_fab`` (100 MHz) is asynchronous to both and needs no relation to
+them. Nothing but the pass-through stages, the reset synchronizer and
+their scan chain runs on it.
 
 Supply
 ------
 
-The block's only supply pins are five TopMetal1 taps per rail on the north
-edge and five on the south edge. The chip's TopMetal2 grid must land on all
-twenty. The block's share of the static IR-drop budget is given in
-:doc:`power`.
+The block has one VDD and one VSS net, and its only supply pins are
+TopMetal1 taps of 20 x 20 um, five per rail on the north edge and five on
+the south edge, centred 10 um inside the die edge. With the die width W,
+VDD taps are centred at x = (2k+1) W/10 - 30 um and VSS taps at
+x = (2k+1) W/10 + 30 um (k = 0 to 4):
 
-Test
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - x of the tap centres (um)
+   * - VDD
+     - 262.32, 846.96, 1431.60, 2016.24, 2600.88
+   * - VSS
+     - 322.32, 906.96, 1491.60, 2076.24, 2660.88
+
+The chip's TopMetal2 grid must land on all twenty taps of each copy. The
+static IR drop is shared between the two levels as :doc:`power` gives it.
+The chip's grid, from its bumps down to the taps, may drop at most 0.4% of
+the supply at the peak workload's power. The sign-off run of the layout of
+0ae6725 gave 248 mW for one copy at the peak workload and the typical
+corner.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``rst_core_n``, ``rst_axi_n`` and
+``rst_fab_n``, asserted asynchronously and released through a two-flop
+synchronizer on its own clock. The chip can drive them in any order and
+from any source, as long as the clocks run while a reset is released.
+What a reset of one domain alone does is given in :doc:`specification`,
+and the first cycle at which each port takes a transfer afterwards in
+:doc:`interface`.
+
+After power-up, with all three resets released and the clocks running:
+
+#. Wait until the AXI4-Lite port answers (STATUS reads 0x1).
+#. Write the levels, thresholds, nz floor and light vectors.
+#. Write the three table copies through any one table window (eight words
+   a row, 256 rows).
+#. Set RUN and start the sample stream.
+
+Tables and banks keep their contents through any reset. Configuration
+registers keep theirs through an AXI4-Lite or fabric reset, and return to
+their reset values with the core reset, after which step 2 and step 4 are
+repeated.
+
+Memory BIST
+-----------
+
+BIST runs in the ``mbist`` mode with the functional clocks, ``test_mode``
+and ``test_se`` low:
+
+#. Raise ``test_mbist_en``. It is synchronized into ``clk_core``, and the
+   controller stops the engine (RUN clears, an open line is dropped) before
+   it switches the macros to their BIST ports.
+#. Wait for ``test_mbist_done``. It rises 5,127 ``clk_core`` edges after
+   the synchronized enable is first seen (about 40.2 us), as the testbench's
+   ``mbist`` run measures.
+#. Read ``test_mbist_fail``, which is the OR of the per-macro fail map.
+   The fail map itself can be read over AXI4-Lite (BIST_FAIL_MAP).
+#. Drop ``test_mbist_en``. Done and fail fall, and the controller hands
+   the macros back to the function.
+#. Load the three table copies again before setting RUN, because the
+   tables and the gradient banks hold march data.
+
+Configuration is refused while BIST is active. The configuration
+registers and the fail map keep their values, and the line count is
+cleared at the end of BIST.
+
+Scan
 ----
 
-In scan mode ``test_mode`` and ``test_se`` are high and every clock port is
-driven at 25 MHz. The 16 chains run from ``test_si[i]`` to ``test_so[i]``: 14
-on ``clk_core``, one on ``clk_axi`` and one on ``clk_fab``. Memory BIST
-starts when ``test_mbist_en`` rises with the functional clocks running, and
-ends when it falls after ``test_mbist_done``. The tables and gradient banks
-must be loaded again after BIST.
+In the ``shift`` mode ``test_mode`` and ``test_se`` are high,
+``test_mbist_en`` is low, and every clock port is driven at 25 MHz (40 ns).
+The resets then reach the flops around their synchronizers, so the tester
+must change a reset only while the clocks are stopped. Every flop of the
+block is a scan flop, every clock gate is open while ``test_se`` is high,
+and the SRAM macros are not on the chains.
+
+The 16 chains run from ``test_si[i]`` to ``test_so[i]``, and no chain
+inverts. Each scan end has 40% of its clock's period as its budget (16 ns
+in shift). The lengths below were traced through the routed netlist of the
+layout of 0ae6725 by the scan check's chain tracer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0
+     - ``clk_core``
+     - 589
+   * - 1 to 13
+     - ``clk_core``
+     - 590
+   * - 14
+     - ``clk_axi``
+     - 92
+   * - 15
+     - ``clk_fab``
+     - 290
+
+The chains hold all 8,641 flops. The longest is 590 flops, so one load or
+unload takes 590 shift cycles (23.6 us at 25 MHz). The chains are stitched
+by location after placement, and the ``clk_core`` flops are split into 14
+strips of equal count, so the lengths follow the flop count of each
+netlist. The first stage of each synchronizer sits on its chain directly
+before its second stage.
+
+What the Liberty model does not show
+------------------------------------
+
+A Liberty view holds the block's arcs at its ports and nothing of its
+inside. The chip must take the following from these notes and the SDC:
+
+- The paths between ``clk_core`` and ``clk_axi`` inside the block. They are
+  timed with one core period and signed off with 0.2 ns of skew on top of
+  the clock uncertainty, which the chip must hold at the ports.
+- The asynchronous relation of ``clk_fab``. The block's SDC sets no clock
+  group, and the chip must declare ``clk_fab`` asynchronous to the other
+  two.
+- The exceptions. There is no multicycle path and no false path between
+  registers inside the block. The three resets are bounded by a maximum
+  delay of 4.0 ns from the port, with hold and removal not checked, and
+  ``test_mode``, ``test_se`` and ``test_mbist_en`` are static in each mode.
+- The modes. The ``shift`` and ``mbist`` modes differ from ``func`` only by
+  case analysis on the test inputs and, in ``shift``, by the 40 ns clocks.
+  The port budgets are the same in every mode, and the chip times scan
+  shift and BIST at the ports from the SDC of those modes.
+- The early clock of the SRAM macros, which lead the flops by 1.0 to
+  1.1 ns at the slow corner. The block's own timing includes it, and the
+  chip needs nothing for it.
+- The rule that no SRAM access may fall in the cycle before or after a
+  change of ``A_BIST_EN``. The BIST controller keeps it, and no arc shows
+  it.
