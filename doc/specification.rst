@@ -387,7 +387,9 @@ released through a two-flop synchronizer in that domain. In scan mode
        ``na_sol``, ``ct_valid`` and ``ct_sol`` are 0. Datapath registers, and
        so ``na_data`` and ``ct_data``, are not reset and hold their values. Beats are ignored. Table and bank
        contents stay. An AXI4-Lite transfer that the core had accepted
-       completes with SLVERR and has no effect.
+       completes with SLVERR. A register write then has no effect, since
+       the reset clears the register, but a table write may already have
+       landed, as :doc:`interface` gives by core edge.
    * - ``rst_axi_n``
      - Clears the AXI4-Lite slave. A transfer not yet taken by the core is
        lost. One that the core took completes in the core, whole, and its
