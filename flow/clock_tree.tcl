@@ -13,6 +13,13 @@ foreach column [dict keys $::macro_branches] {
 set ::clock_tree_built 1
 source $::env(PSE_FLOW_SDC)
 
+# Hold into the SRAMs is repaired to 0.1 ns more than elsewhere. The flop
+# that launches into a macro sits on the register tree, which the flow reads
+# about 0.06 ns later than sign-off does at the fast corner, so the sample
+# banks' data inputs ended under +0.02 ns at sign-off.
+set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+set_clock_uncertainty -hold 0.15 [get_pins -of_objects $macros -filter "name =~ A*CLK"]
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -31,6 +31,7 @@ export DIE_AREA = 0 0 2923.2 1948.8
 export CORE_AREA = 9.6 11.34 2913.6 1935.36
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export SCAN_SWAP_TCL = $(FLOW_DIR)/scan_swap.tcl
