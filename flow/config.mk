@@ -55,4 +55,4 @@ include $(FLOW_DIR)/clock_tree.mk
 include $(FLOW_DIR)/routing.mk
 include $(FLOW_DIR)/detail_route.mk
 export REROUTE_TCL = $(FLOW_DIR)/reroute.tcl
-export REROUTE_NETS = _007323_
+export TRUNK_WIDTH_TCL = $(FLOW_DIR)/trunk_width.tcl

@@ -1,13 +1,18 @@
-# Nets named in REROUTE_NETS lose their wires and are routed again. On the
-# layout of 497f8c6 sign-off's extraction split _007323_ into two parts
-# (a Metal2 drop from the flop's Q_N pin carried no resistance), although the
-# router reported it whole.
-set block [ord::get_db_block]
-foreach name $::env(REROUTE_NETS) {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "reroute: no net $name"
+# Sign-off's extraction splits a net in two where four wire ends of one layer
+# and a via meet at one point (a flop's Q_N drop on the layout of 497f8c6 lost
+# its resistor, although the router and LVS found the net whole). Such wires
+# are taken off and routed again, and the step stops if one is left.
+source [file join [file dirname [info script]] crossed_wires.tcl]
+
+set nets [crossed_nets]
+puts "reroute: [llength $nets] nets with four wire ends and a via at one point"
+if {[llength $nets]} {
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
   }
-  odb::dbWire_destroy [$net getWire]
+  detailed_route -verbose 1
+  set left [crossed_nets]
+  if {[llength $left]} {
+    error "reroute: [llength $left] nets still have four wire ends and a via at one point"
+  }
 }
-detailed_route -verbose 1

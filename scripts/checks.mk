@@ -147,6 +147,12 @@ checks-cases:
 	  --scale $(EM_CURRENT_SCALE) --share $(EM_DENSITY_SHARE) tests/cases/em_over_limit/VDD.current.csv > /dev/null || verdict=fail; \
 	echo "tests/cases/em_over_limit: $$verdict, fail expected"; \
 	[ $$verdict = fail ] || status=1; \
+	for case in tests/cases/crossed_wire/*.def; do \
+	  found=$$($(call CHECKS_CROSSED_WIRES,$$case) 2>&1 | sed -n 's/^crossed nets: //p'); \
+	  case $$case in *crossed.def) expected=1 ;; *) expected=0 ;; esac; \
+	  echo "$$case: $${found:-no answer} crossed nets, $$expected expected"; \
+	  [ "$$found" = $$expected ] || status=1; \
+	done; \
 	verdict=pass; \
 	python3 scripts/check_route.py --work tests/cases/route_violations > /dev/null || verdict=fail; \
 	echo "tests/cases/route_violations: $$verdict, fail expected"; \
