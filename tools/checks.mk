@@ -20,3 +20,7 @@ CHECKS_SUPPLY_SHAPES = env CHECKS_DEF=$(1) CHECKS_LEFS="$(CHECKS_LEFS)" CHECKS_S
 # start states of the netlist's flops other than unknown
 CHECKS_START_ONES = -initreg 1
 CHECKS_START_RANDOM = -initreg random:1
+
+# Nets of a DEF with four wire ends and a via at one point. $(1): DEF
+CHECKS_CROSSED_WIRES = env CHECKS_DEF=$(1) CHECKS_LEFS="$(CHECKS_LEFS)" \
+  $(LAYPNR) -threads 1 -no_splash -exit scripts/crossed_wires.tcl
