@@ -20,6 +20,14 @@ source $::env(PSE_FLOW_SDC)
 set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 set_clock_uncertainty -hold 0.15 [get_pins -of_objects $macros -filter "name =~ A*CLK"]
 
+# The trunk's first-tier buffers keep two sites clear on each side, so that
+# the trunk's wide stubs and their vias have room beside the input pins.
+set trunk_loads {}
+foreach iterm [[[[ord::get_db_block] findBTerm clk_core] getNet] getITerms] {
+  lappend trunk_loads [[$iterm getInst] getName]
+}
+set_placement_padding -instances [get_cells $trunk_loads] -left 2 -right 2
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] floorplan.tcl]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [um [$die dx]]
+set die_height [um [$die dy]]
 set middle [expr {$die_width / 2}]
 
 proc ports {args} {
@@ -77,7 +78,7 @@ proc bus_positions {window count} {
 
 set vertical_pin {0.2 1.0}
 set horizontal_pin {1.0 0.2}
-set clock_pin {0.4 1.0}
+set clock_pin {1.2 4.0}
 
 # pass-through, west to east at equal heights over sample banks 2 and 6
 set inputs [ports {pt_in[*]}]
@@ -95,12 +96,23 @@ foreach name $axi y [bus_positions [bus_window u_sbank7] [llength $axi]] {
 
 # Clocks and resets in the middle of the north edge, between the two
 # middle supply taps, which stand 60 um apart.
-foreach name {rst_core_n clk_core clk_fab rst_fab_n} offset {-12 -4 4 12} {
-  set size $vertical_pin
-  if {[string match clk_* $name]} {
-    set size $clock_pin
-  }
-  put $name Metal4 north [expr {$middle + $offset}] $size
+foreach name {rst_core_n rst_fab_n} offset {-12 12} {
+  put $name Metal4 north [expr {$middle + $offset}] $vertical_pin
+}
+
+# The clock pins are three times the trunk rule's width and 4 um long,
+# centred between two Metal4 tracks, where the router lays a wire of that
+# rule, and have no Metal5 over them, so that the trunk can enter its pin at
+# full width on Metal4 without a jog.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set margin [dbu 3.0]
+foreach name {clk_core clk_fab} offset {-4 4} {
+  set x [expr {0.48 * round(($middle + $offset) / 0.48) - 0.24}]
+  set y [expr {$die_height - [lindex $clock_pin 1] / 2}]
+  place_pin -pin_name $name -layer Metal4 -location [list $x $y] -pin_size $clock_pin -force_to_die_boundary
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  odb::dbObstruction_create $block $metal5 [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [$box yMax]
 }
 
 # samples, 4.8 um apart on both sides of the clocks
