@@ -13,3 +13,4 @@ repair_routed_timing -setup_margin 0.1 -hold_margin 0.05 \
 filler_placement $::env(FILL_CELLS)
 check_placement
 source $::env(REROUTE_TCL)
+source $::env(TRUNK_WIDTH_TCL)
