@@ -43,6 +43,7 @@ FLOW_SDC_FILES := $(FLOW_SDC) constraints/$(TOP)_common.sdc
 include tools/tools.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/power.mk
 
 # Each stage is keyed on a hash of the content of its inputs and of the
 # commands that build it, so a stage is redone when and only when these change.

@@ -85,6 +85,7 @@ def main():
     parser.add_argument("--shapes", required=True)
     parser.add_argument("--scale", type=float, required=True, help="factor on the currents")
     parser.add_argument("--share", type=float, required=True, help="share of the LEF density allowed")
+    parser.add_argument("--worst", type=int, default=0, help="number of worst wires and of worst vias listed for each net")
     parser.add_argument("currents", nargs="+", help="NET.current.csv files")
     arguments = parser.parse_args()
 
@@ -130,6 +131,7 @@ def main():
         worst = {}
         over = collections.defaultdict(list)
         via_current = collections.defaultdict(float)
+        wire_worst = {}
         unread = []
         unmatched = collections.Counter()
         rows = 0
@@ -163,10 +165,12 @@ def main():
                     # shape ends and the next begins included
                     def narrowest(sets):
                         width = math.inf
+                        shape = None
                         for step in range(SAMPLES + 1):
                             x = x0 + (x1 - x0) * step / SAMPLES
                             y = y0 + (y1 - y0) * step / SAMPLES
                             here = 0.0
+                            here_shape = None
                             for shapes in sets:
                                 for rect in shapes.around((net, layer0), x, y):
                                     if inside(rect, x, y):
@@ -176,16 +180,20 @@ def main():
                                             across = rect[2] - rect[0]
                                         else:
                                             across = min(rect[2] - rect[0], rect[3] - rect[1])
-                                        here = max(here, across)
-                            width = min(width, here)
-                        return width
+                                        if across > here:
+                                            here = across
+                                            here_shape = rect
+                            if here < width:
+                                width = here
+                                shape = here_shape
+                        return width, shape
 
-                    width = narrowest((wires,))
+                    width, shape = narrowest((wires,))
                     if width <= 0.0:
                         # A segment that leaves the grid's wires for a standard
                         # cell's own supply pin lies in the library's metal. It
                         # is counted and its worst density reported, not judged.
-                        width = narrowest((wires, pins))
+                        width, _ = narrowest((wires, pins))
                         if width > 0.0:
                             ratio = milliamps / (limits[layer0] * width)
                             cell_rows += 1
@@ -199,6 +207,9 @@ def main():
                     ratio = milliamps / (limits[layer0] * width)
                     where = f"{milliamps:.3f} mA in {width:g} um at ({x0:g}, {y0:g})-({x1:g}, {y1:g})"
                     name = layer0
+                    # each wire shape is listed once, at its worst segment
+                    if ratio > wire_worst.get((layer0, shape), (0.0, ""))[0]:
+                        wire_worst[(layer0, shape)] = (ratio, where)
                 else:
                     cut = between.get(frozenset((layer0, layer1)))
                     if cut is None or cut not in limits:
@@ -247,6 +258,18 @@ def main():
                  + (f", {len(over[name])} over" if over[name] else ""))
             for ratio, where in sorted(over[name], reverse=True)[:3]:
                 print(f"  over: {100 * ratio:.1f}%, {where}")
+
+        if arguments.worst:
+            vias = [(milliamps / rect[4] / limits[cut], cut,
+                     f"{milliamps / rect[4]:.3f} mA a cut over {rect[4]} cuts at ({(rect[0] + rect[2]) / 2:g}, {(rect[1] + rect[3]) / 2:g})")
+                    for (cut, rect), milliamps in via_current.items()]
+            wires_listed = sorted(((ratio, layer, where) for (layer, _), (ratio, where) in wire_worst.items()), reverse=True)
+            print(f"{net}: worst {arguments.worst} wires")
+            for rank, (ratio, layer, where) in enumerate(wires_listed[:arguments.worst], 1):
+                print(f"  {rank:2d} {layer:<10} {100 * ratio:5.1f}%  {where}")
+            print(f"{net}: worst {arguments.worst} vias")
+            for rank, (ratio, cut, where) in enumerate(sorted(vias, reverse=True)[:arguments.worst], 1):
+                print(f"  {rank:2d} {cut:<10} {100 * ratio:5.1f}%  {where}")
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

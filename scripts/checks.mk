@@ -31,6 +31,7 @@ EM_RUN ?= $(CHECKS_DIR)/signoff-ir
 EM_NETS := VDD VSS
 EM_CURRENT_SCALE := 1.25
 EM_DENSITY_SHARE := 0.6
+EM_WORST := 10
 TRUNK_PORT := clk_core
 TRUNK_WIDTH_FACTOR := 2
 
@@ -113,7 +114,8 @@ check-latency-netlist: checks-netlist
 check-axi-resets: checks-netlist
 	@python3 scripts/check_axi_resets.py $(CHECKS_NETLIST)
 
-# supply current density of the sign-off run's grid currents
+# supply current density of a grid analysis's currents, the sign-off run's
+# unless EM_RUN names another, with the worst wires and vias of each rail
 check-em:
 	@mkdir -p $(CHECKS_DIR)
 	rm -f $(CHECKS_DIR)/supply-shapes.tsv
@@ -123,7 +125,8 @@ check-em:
 	  echo "no routed DEF at $(CHECKS_DEF)"; \
 	fi
 	python3 scripts/check_em.py --lef $(CHECKS_TECH_LEF) --shapes $(CHECKS_DIR)/supply-shapes.tsv \
-	  --scale $(EM_CURRENT_SCALE) --share $(EM_DENSITY_SHARE) $(foreach net,$(EM_NETS),$(EM_RUN)/ir/$(net).current.csv)
+	  --scale $(EM_CURRENT_SCALE) --share $(EM_DENSITY_SHARE) --worst $(EM_WORST) \
+	  $(foreach net,$(EM_NETS),$(EM_RUN)/ir/$(net).current.csv)
 
 # width of the clock trunk in the routed DEF
 check-trunk:
