@@ -68,8 +68,9 @@ $(POWER_SAIF): $(POWER_NETLIST) $(POWER_BENCH) scripts/peak_window.py scripts/sa
 	  $(POWER_ACTIVITY_DIR)/workload.log | tee $(POWER_ACTIVITY_DIR)/activity.rpt
 	read start end < $(POWER_ACTIVITY_DIR)/window.txt
 	$(call POWER_SIMULATE,$(POWER_NETLIST),$(call POWER_ACTIVITY,$(POWER_ACTIVITY_DIR)/nets.saif,$$start,$$end, \
-	  $(POWER_ACTIVITY_DIR)/status.txt)) > $(POWER_ACTIVITY_DIR)/window.log 2>&1
-	# the run must reach the end of the window with no error on the way
+	  $(POWER_ACTIVITY_DIR)/status.txt)) > $(POWER_ACTIVITY_DIR)/window.log 2>&1 || true
+	# The simulator exits with 1 at its time limit, so its status file tells
+	# whether the run reached the end of the window, with no error on the way.
 	if grep -q '^ERROR\|^BENCH' $(POWER_ACTIVITY_DIR)/window.log || ! grep -q '^timeout' $(POWER_ACTIVITY_DIR)/status.txt; then
 	  echo "FAIL: the activity run ended early: $$(tail -1 $(POWER_ACTIVITY_DIR)/status.txt)" | tee -a $(POWER_ACTIVITY_DIR)/activity.rpt
 	  exit 1
