@@ -43,6 +43,7 @@ FLOW_SDC_FILES := $(FLOW_SDC) constraints/$(TOP)_common.sdc
 include tools/tools.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/views.mk
 include scripts/power.mk
 
 # Each stage is keyed on a hash of the content of its inputs and of the
