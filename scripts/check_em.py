@@ -260,7 +260,7 @@ def main():
                 print(f"  over: {100 * ratio:.1f}%, {where}")
 
         if arguments.worst:
-            vias = [(milliamps / rect[4] / limits[cut], cut,
+            vias_listed = [(milliamps / rect[4] / limits[cut], cut,
                      f"{milliamps / rect[4]:.3f} mA a cut over {rect[4]} cuts at ({(rect[0] + rect[2]) / 2:g}, {(rect[1] + rect[3]) / 2:g})")
                     for (cut, rect), milliamps in via_current.items()]
             wires_listed = sorted(((ratio, layer, where) for (layer, _), (ratio, where) in wire_worst.items()), reverse=True)
@@ -268,7 +268,7 @@ def main():
             for rank, (ratio, layer, where) in enumerate(wires_listed[:arguments.worst], 1):
                 print(f"  {rank:2d} {layer:<10} {100 * ratio:5.1f}%  {where}")
             print(f"{net}: worst {arguments.worst} vias")
-            for rank, (ratio, cut, where) in enumerate(sorted(vias, reverse=True)[:arguments.worst], 1):
+            for rank, (ratio, cut, where) in enumerate(sorted(vias_listed, reverse=True)[:arguments.worst], 1):
                 print(f"  {rank:2d} {cut:<10} {100 * ratio:5.1f}%  {where}")
 
     print(f"{passed} passed, {failed} failed")
