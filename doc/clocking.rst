@@ -124,7 +124,12 @@ which holds the root of the register tree and the three roots of the SRAM
 branch) and the three column runs from the launch buffers have the
 non-default rule ``clock_trunk``: twice the minimum width and twice the
 minimum spacing on every layer. The tree builder gives its own rule to the upper levels of the
-register tree. The constraints are read again once the tree is built, so
+register tree. The router narrows a wire of the rule to the minimum width
+where it enters a pin, so the routed repair ends by writing those segments
+of the trunk again on the rule. Room for them is kept at both ends: the
+``clk_core`` pin is 1.2 um wide and 4 um long on Metal4, centred where the
+router lays a wire of the rule, with no Metal5 within 3 um of it, and the
+four first-tier buffers have two free sites on each side. The constraints are read again once the tree is built, so
 that the port budgets count from the built tree, and only then is timing
 repaired.
 

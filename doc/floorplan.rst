@@ -176,6 +176,8 @@ Pins
 
 Signal pins on the north and south edges are on Metal4, 0.2 x 1.0 um, and on
 the east and west edges on Metal5, 1.0 x 0.2 um, each centred on a track.
+The two clock pins are 1.2 x 4.0 um on Metal4, centred between two tracks,
+with a Metal5 obstruction 3 um round each (see :doc:`clocking`).
 
 .. list-table::
    :header-rows: 1

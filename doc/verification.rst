@@ -155,8 +155,9 @@ The project's own checks
 Not covered
 -----------
 
-The clock trunk check fails on eight router tapers at the pins and is
-listed as open. The current-density check reads its currents from the
+The clock trunk check reads the routed DEF. It passes because a step after
+routing writes the router's tapers again on the trunk rule, and the DRC of
+that wire rests on sign-off's DRC run. The current-density check reads its currents from the
 sign-off run's grid solution, and the rows that the solver places in the
 standard cells' own supply pins are counted and reported but not judged
 against a wire limit. The equivalence proof leaves glitches on clocks and

@@ -228,3 +228,30 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - -
      - 0
      - 1.91
+   * - :doc:`013_hold_margin`, :doc:`014_clock_trunk` (run A)
+     - before 411f6d5
+     - GDS, sign-off timing
+     - 0.53
+     - 0.00
+     - 0.072
+     - -
+     - 0
+     - 1.88
+   * - :doc:`014_clock_trunk` (run B)
+     - before 251b147
+     - GDS, flow timing
+     - 0.11
+     - 0.00
+     - 0.051
+     - -
+     - 0
+     - 1.88
+   * - :doc:`014_clock_trunk` (run C), :doc:`015_crossed_wires`
+     - 251b147
+     - GDS, whole sign-off
+     - 0.66
+     - 0.00
+     - 0.067
+     - -
+     - 0
+     - 1.88
