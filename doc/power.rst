@@ -21,7 +21,9 @@ at the workload's own power, at which sign-off runs.
 The chip's TopMetal2 grid and bumps add their own drop to the block's, so
 the two levels share the 2%. The block keeps at most 1.2% at the workload's
 power, which is the locked limit that sign-off holds it to, and leaves 0.4%
-(0.5% at 1.25 times peak) for the chip's grid down to the taps.
+(0.5% at 1.25 times peak) for the chip's grid down to the taps. The
+project's own grid analysis below runs at 1.25 times peak power and holds
+each rail to the block's share there, 1.5%.
 
 Electromigration is checked at 1.25 times the peak currents against 60% of
 the technology LEF's DC current density, for a 15-year life at a 125 C
@@ -46,11 +48,502 @@ junction:
 Peak workload
 -------------
 
-The peak workload is the testbench's sustained run on a specular,
-high-texture target that rejects a sample in both passes, with random
-pass-through data on every fabric cycle. At the planned access rates (12
-table reads, 4 sample-bank writes, 2 sample-bank reads and 1.5 gradient-bank
-accesses a cycle) the macros draw about 150 mW of an estimated 0.25 W at the
-typical corner, so the taps over the macro columns carry the most current.
-These are estimates from the SRAM Liberty energies; measured figures are in
-the run table.
+The peak workload is the testbench's sustained run (``+test=workload``) on
+a specular, high-texture target, with random pass-through data on every
+fabric cycle. Five lines stream at one beat a cycle, and the peak window
+runs from the first beat to the last curvature word (``FIGURE
+peak_start_ns`` and ``FIGURE peak_end_ns``, 36,042.5 to 84,692.6 ns, 6,203
+core cycles). The sign-off command's power check reads the same window.
+
+The run prints what it drove inside the window, and fails when fewer than
+80% of the pixels reject a sample in both refit passes, when ``pt_in``
+holds its value over any fabric cycle, or when a bit of ``pt_in`` never
+changes:
+
+.. code-block:: text
+
+   workload: 4492 of 5120 pixels of the peak window (87.7%, 5120 valid) reject in both refit passes
+   workload: pt_in unchanged in 0 of 4865 fabric cycles of the peak window, 144 of 144 bits changed, 71.8 bits a cycle
+
+The pixels that do not reject twice are the scene's own mix. One pixel in 16
+has a saturated highlight and a deep shadow that the first mask already
+removes, and one in 16 has no outlier.
+
+Before layout the macros were estimated at about 150 mW of 0.25 W at the
+typical corner, from the SRAM Liberty energies and the planned access rates
+(12 table reads, 4 sample-bank writes, 2 sample-bank reads and 1.5
+gradient-bank accesses a cycle), so the taps over the macro columns were
+expected to carry the most current. The measured figures below replace that
+estimate. The macros draw 86 mW, and the worst drop lies in the datapath
+between the columns.
+
+Activity
+--------
+
+The activity is that of the routed netlist, simulated at gate level through
+the peak window with the kit's cell and SRAM models. Every net of the
+layout then has its own toggle count, the clock tree, repair buffers and
+scan multiplexers included. An RTL run would name only the registers and
+ports of the netlist, and the timer would have to spread activity through
+the rest by its default rules.
+
+The bench runs twice on the netlist. The first run must pass and print the
+window. The second stops at the end of the window and writes the activity
+of every net from its start, which is then written onto the pins of the
+cells that each net connects, as the timer reads pin activity only. The
+result is ``activity/peak.saif`` (scope ``tb_tarnow_pse/dut``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - netlist cells
+     - 145,773
+   * - nets with activity, of the netlist's nets
+     - 152,201 of 152,201
+   * - pins annotated by the timer
+     - 504,024
+   * - pins without activity
+     - 3,933, all unconnected ``Q_N`` outputs of flops
+   * - window recorded
+     - 48,649.2 ns of 48,650.1 ns
+
+Power by corner
+---------------
+
+Power is reported from the routed netlist, each corner's standard-cell and
+SRAM Liberty views, and the parasitics that the sign-off run extracted for
+that corner. The SRAM rows rest on the macros' Liberty energies, not on a
+model of the array, and are estimates. The fast SRAM view is at -55 C,
+against -40 C for the cells. The parasitics also hold the 117 antenna diodes
+of the layout, which the netlist leaves out, so the timer warns about their
+pins and their input capacitance is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - slow, 1.08 V, 125 C
+     - typical, 1.2 V, 25 C
+     - fast, 1.32 V, -40 C
+   * - sequential
+     - 62.8
+     - 76.2
+     - 91.6
+   * - combinational
+     - 50.4
+     - 61.5
+     - 74.6
+   * - clock
+     - 17.1
+     - 20.9
+     - 25.2
+   * - SRAM macros (estimate)
+     - 72.1
+     - 86.3
+     - 113.7
+   * - of which sample banks, gradient banks, table copies
+     - 23.9, 4.1, 44.1
+     - 29.4, 5.1, 51.8
+     - 38.4, 6.9, 68.4
+   * - leakage, all groups
+     - 0.16
+     - 0.03
+     - 0.07
+   * - total
+     - 202.4
+     - 245.0
+     - 305.1
+
+Static IR drop
+--------------
+
+The grid analysis reads the routed DEF, the typical views and parasitics and
+the peak activity, and gives every instance 1.25 times its own power
+(306.3 mW in all). The voltage sources are the twenty TopMetal1 taps, each a
+20 um source at its pin's centre, at 1.2 V on VDD and 0 V on VSS. The SRAM
+current enters the grid at the supply pins of the macros' LEF abstracts, so
+the drop near the macro columns is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - of the supply
+     - mean drop
+     - worst point (um)
+   * - VDD
+     - 17.20 mV
+     - 1.43%
+     - 10.70 mV
+     - (1245.5, 1368.9), Metal1, ``u_passthrough.pt_out[60]`` flop
+   * - VSS
+     - 16.53 mV
+     - 1.38%
+     - 10.65 mV
+     - (1259.8, 1349.1), Metal1, ``u_pixel_pipe`` sample delay flop
+
+Both rails stay under the block's 1.5% at 1.25 times peak power, with
+little to spare. The worst points lie in the datapath just north of the
+die's centre, about 600 um from the nearest tap. At the fast corner
+the same analysis draws 382 mW and gives 18.8 mV on VDD (1.42% of 1.32 V)
+and 18.1 mV on VSS at the same points.
+
+.. figure:: images/ir_drop.png
+
+   Static drop of VDD (top) and VSS (bottom) at 1.25 times peak power,
+   typical corner, 0 to 17.2 mV, north up. The white squares are the taps,
+   and grey is where no cell terminal lies (the macro columns and the
+   gradient banks). ``make power-map POWER_MAP=doc/images/ir_drop.png``
+   draws it with ``scripts/ir_report.py`` from the analysis's voltage
+   files.
+
+Electromigration
+----------------
+
+``check-em`` judges the grid currents of the analysis above, which already
+carry the 1.25 factor, against the derated limits. A wire is judged at its
+narrowest shape along each solver segment, and a via array by its current
+shared over its cuts.
+
+At the typical corner four classes exceed their limit, so the layout does
+not meet the current-density target in this analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - VDD
+     - VSS
+   * - Metal1 rails
+     - 124.6%, 105 segments over
+     - 172.0%, 69 segments over
+   * - Via1 to Via4
+     - 50.5%
+     - 57.7%
+   * - Metal4
+     - 70.7%
+     - 55.4%
+   * - Metal5
+     - 120.3%, 2 segments over
+     - 119.5%, 5 segments over
+   * - TopVia1
+     - 22.2%
+     - 22.6%
+   * - TopMetal1
+     - 17.3%
+     - 16.3%
+
+The overloaded Metal1 segments are the pieces of rail right beside a via
+stack that brings the current down from a trunk or strap. The worst one,
+on VSS at (2073.0, 1198.3), lies 3 um west of the VSS trunk at
+x = 2076.24 um, and the worst on VDD lies beside the trunk at
+x = 846.96 um in the top row. The overloaded Metal5 segments are strap ends
+beside the middle taps, at the north and south edges. The analysis finds no
+current in Metal2 or Metal3 wires, which the grid uses only inside its via
+stacks. Rows that lie in the standard cells' own supply pins (322,326 on
+VDD and 443,147 on VSS) are counted but not judged. The worst of them reads
+286% of the Metal1 limit, at (2036.6, 1198.8) in the same row as the worst
+VSS rail segment.
+
+A via array is listed once for each cut layer, so a stack of Via1 to Via4
+fills four rows.
+
+.. list-table:: VDD, worst ten wires
+   :header-rows: 1
+
+   * - rank
+     - layer
+     - of the limit
+     - current and width
+     - segment (um)
+   * - 1
+     - Metal1
+     - 124.6%
+     - 0.329 mA in 0.44 um
+     - (848.18, 1927.8)-(848.44, 1927.8)
+   * - 2
+     - Metal5
+     - 120.3%
+     - 3.609 mA in 2.5 um
+     - (1387.24, 1917.93)-(1412.28, 1917.93)
+   * - 3
+     - Metal1
+     - 117.2%
+     - 0.309 mA in 0.44 um
+     - (788.225, 491.4)-(788.485, 491.4)
+   * - 4
+     - Metal1
+     - 117.1%
+     - 0.309 mA in 0.44 um
+     - (857.825, 1693.44)-(858.085, 1693.44)
+   * - 5
+     - Metal1
+     - 112.8%
+     - 0.298 mA in 0.44 um
+     - (849.445, 1262.52)-(849.785, 1262.52)
+   * - 6
+     - Metal1
+     - 110.0%
+     - 0.291 mA in 0.44 um
+     - (2140.05, 1194.48)-(2140.3, 1194.48)
+   * - 7
+     - Metal1
+     - 109.6%
+     - 0.289 mA in 0.44 um
+     - (858.565, 498.96)-(858.905, 498.96)
+   * - 8
+     - Metal1
+     - 109.5%
+     - 0.289 mA in 0.44 um
+     - (852.945, 1701)-(854.105, 1701)
+   * - 9
+     - Metal1
+     - 109.1%
+     - 0.288 mA in 0.44 um
+     - (852.02, 483.84)-(852.28, 483.84)
+   * - 10
+     - Metal1
+     - 108.6%
+     - 0.287 mA in 0.44 um
+     - (862.625, 1254.96)-(862.885, 1254.96)
+
+.. list-table:: VSS, worst ten wires
+   :header-rows: 1
+
+   * - rank
+     - layer
+     - of the limit
+     - current and width
+     - segment (um)
+   * - 1
+     - Metal1
+     - 172.0%
+     - 0.454 mA in 0.44 um
+     - (2072.99, 1198.26)-(2073.22, 1198.26)
+   * - 2
+     - Metal1
+     - 122.3%
+     - 0.323 mA in 0.44 um
+     - (2063.87, 170.1)-(2064.11, 170.1)
+   * - 3
+     - Metal1
+     - 120.8%
+     - 0.319 mA in 0.44 um
+     - (2060.71, 1220.94)-(2060.99, 1220.94)
+   * - 4
+     - Metal1
+     - 120.2%
+     - 0.317 mA in 0.44 um
+     - (1006.35, 1924.02)-(1006.61, 1924.02)
+   * - 5
+     - Metal5
+     - 119.5%
+     - 3.585 mA in 2.5 um
+     - (1510.08, 1929.27)-(1535.11, 1929.27)
+   * - 6
+     - Metal1
+     - 110.7%
+     - 0.292 mA in 0.44 um
+     - (2062.88, 1205.82)-(2063.22, 1205.82)
+   * - 7
+     - Metal5
+     - 110.2%
+     - 3.307 mA in 2.5 um
+     - (1510.08, 54.39)-(1535.11, 54.39)
+   * - 8
+     - Metal5
+     - 106.7%
+     - 6.403 mA in 5 um
+     - (1510.08, 116.34)-(1515.39, 116.58)
+   * - 9
+     - Metal1
+     - 103.2%
+     - 0.272 mA in 0.44 um
+     - (2064.76, 1236.06)-(2065.01, 1236.06)
+   * - 10
+     - Metal1
+     - 101.0%
+     - 0.267 mA in 0.44 um
+     - (992.71, 1243.62)-(992.99, 1243.62)
+
+.. list-table:: VDD, worst ten vias
+   :header-rows: 1
+
+   * - rank
+     - layer
+     - of the limit
+     - current a cut
+     - centre (um)
+   * - 1
+     - Via4
+     - 50.5%
+     - 0.121 mA, 2 cuts
+     - (846.96, 1927.8)
+   * - 2
+     - Via3
+     - 50.5%
+     - 0.121 mA, 2 cuts
+     - (846.96, 1927.8)
+   * - 3
+     - Via2
+     - 50.5%
+     - 0.121 mA, 2 cuts
+     - (846.96, 1927.8)
+   * - 4
+     - Via1
+     - 50.5%
+     - 0.121 mA, 2 cuts
+     - (846.96, 1927.8)
+   * - 5
+     - Via4
+     - 49.2%
+     - 0.118 mA, 2 cuts
+     - (1431.6, 1920.24)
+   * - 6
+     - Via3
+     - 49.2%
+     - 0.118 mA, 2 cuts
+     - (1431.6, 1920.24)
+   * - 7
+     - Via2
+     - 49.2%
+     - 0.118 mA, 2 cuts
+     - (1431.6, 1920.24)
+   * - 8
+     - Via1
+     - 49.2%
+     - 0.118 mA, 2 cuts
+     - (1431.6, 1920.24)
+   * - 9
+     - Via4
+     - 47.9%
+     - 0.115 mA, 2 cuts
+     - (1431.6, 1912.68)
+   * - 10
+     - Via3
+     - 47.9%
+     - 0.115 mA, 2 cuts
+     - (1431.6, 1912.68)
+
+.. list-table:: VSS, worst ten vias
+   :header-rows: 1
+
+   * - rank
+     - layer
+     - of the limit
+     - current a cut
+     - centre (um)
+   * - 1
+     - Via4
+     - 57.7%
+     - 0.138 mA, 2 cuts
+     - (906.96, 1924.02)
+   * - 2
+     - Via3
+     - 57.7%
+     - 0.138 mA, 2 cuts
+     - (906.96, 1924.02)
+   * - 3
+     - Via2
+     - 57.7%
+     - 0.138 mA, 2 cuts
+     - (906.96, 1924.02)
+   * - 4
+     - Via1
+     - 57.7%
+     - 0.138 mA, 2 cuts
+     - (906.96, 1924.02)
+   * - 5
+     - Via4
+     - 53.9%
+     - 0.129 mA, 2 cuts
+     - (1491.6, 1924.02)
+   * - 6
+     - Via3
+     - 53.9%
+     - 0.129 mA, 2 cuts
+     - (1491.6, 1924.02)
+   * - 7
+     - Via2
+     - 53.9%
+     - 0.129 mA, 2 cuts
+     - (1491.6, 1924.02)
+   * - 8
+     - Via1
+     - 53.9%
+     - 0.129 mA, 2 cuts
+     - (1491.6, 1924.02)
+   * - 9
+     - Via4
+     - 52.2%
+     - 0.125 mA, 2 cuts
+     - (1491.6, 18.9)
+   * - 10
+     - Via3
+     - 52.2%
+     - 0.125 mA, 2 cuts
+     - (1491.6, 18.9)
+
+At the fast corner the analysis draws 382 mW, and the same four classes
+fail, with Metal1 at 136.9% on VDD and 186.1% on VSS, Metal5 at 132.6% and
+131.9%, and every via class under 64%.
+
+Reports
+-------
+
+``make power-reports`` builds everything on this page from a routed layout
+and the parasitics of its sign-off run, those of the normal build
+(``build/layout``, ``build/flow/results``, ``build/signoff/tarnow_pse``)
+unless ``POWER_DEF``, ``POWER_NETLIST`` and ``POWER_SPEF_DIR`` name a saved
+copy. It fails when a check fails. Each
+figure here comes from commit afaea1f, run with
+``make power-reports`` on the saved copy of the signed-off layout
+(``final.def`` sha256 eed36338c408...), with the parasitics of that
+layout's whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - output in ``build/power``
+     - fails when
+   * - ``power-activity``
+     - ``activity/peak.saif``, ``activity/activity.rpt``
+     - the workload run fails, the window is not printed, fewer than 80% of
+       the pixels reject in both passes, ``pt_in`` holds over a fabric
+       cycle, the second run ends before the window does, or under 99% of
+       the nets get activity
+   * - ``power-slow``, ``power-typ``, ``power-fast``
+     - ``power/CORNER.rpt``
+     - the timer stops on an input
+   * - ``power-ir``
+     - ``ir/ir.rpt``, ``ir/VDD.current.csv``, ``ir/VSS.current.csv``,
+       voltage files, ``ir/drop_map.png``
+     - a rail does not have its ten taps, the solver reports an
+       unconnected shape, or a rail's drop exceeds 1.5%
+   * - ``power-em``
+     - ``em/em.rpt``
+     - a wire or via exceeds its derated limit, or a current row matches
+       no supply shape
+   * - ``power-map``
+     - ``POWER_MAP``
+     -
+   * - ``power-cases``
+     -
+     - one of ``tests/cases/workload_pt_held.log``,
+       ``tests/cases/saif_missing_net`` and ``tests/cases/ir_over_limit``
+       passes
+
+``POWER_IR_CORNER=fast`` runs the grid analysis at the fast corner.
+
+Not covered
+-----------
+
+The sign-off command's own drop figure, from its own analysis at the
+workload's power, stays the signed-off one and is not compared here. The
+SRAM arrays' currents are not modelled inside the macros. The grid analysis
+runs at the typical corner by default, and the fast corner is run by hand.
+Dynamic drop is not analysed.
