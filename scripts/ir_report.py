@@ -145,6 +145,7 @@ def main():
     parser.add_argument("--log", required=True, help="log of the grid analysis")
     parser.add_argument("--supply", type=float, required=True, help="VDD in volts")
     parser.add_argument("--limit", type=float, required=True, help="largest drop allowed, percent of the supply")
+    parser.add_argument("--scale", type=float, required=True, help="factor on the solved drops")
     parser.add_argument("--picture", help="PNG written with the drop of both rails")
     parser.add_argument("rails", nargs="+", help="NET=VOLTAGES.csv,SOURCES.vsrc")
     arguments = parser.parse_args()
@@ -169,7 +170,8 @@ def main():
             rows = read_voltages(voltages)
             taps[net] = read_taps(sources)
             reference = arguments.supply if net == "VDD" else 0.0
-            drops[net] = [(abs(reference - volts), name, terminal, layer, x, y) for name, terminal, layer, x, y, volts in rows]
+            drops[net] = [(arguments.scale * abs(reference - volts), name, terminal, layer, x, y)
+                          for name, terminal, layer, x, y, volts in rows]
     except (OSError, ValueError) as error:
         item(False, f"inputs not read: {error}")
         print(f"{passed} passed, {failed} failed")
@@ -182,9 +184,10 @@ def main():
         if not solver:
             item(False, f"{net}: no report of the grid solver in {arguments.log}")
             continue
-        solver_drop = float(solver["Worstcase IR drop"].split()[0])
+        solver_drop = arguments.scale * float(solver["Worstcase IR drop"].split()[0])
         drop = max(worst[0], solver_drop)
-        print(f"{net}: {solver['Total power']} drawn, {len(taps[net])} taps, {len(points)} terminals")
+        print(f"{net}: {solver['Total power']} drawn, drops times {arguments.scale:g}, "
+              f"{len(taps[net])} taps, {len(points)} terminals")
         print(f"{net}: worst terminal {1000 * worst[0]:.2f} mV at ({worst[4]:.1f}, {worst[5]:.1f}) um on {worst[3]}, "
               f"{worst[1]} {worst[2]}; solver's worst node {1000 * solver_drop:.2f} mV; mean {1000 * average:.2f} mV")
         percent = 100 * drop / arguments.supply

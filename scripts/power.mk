@@ -37,8 +37,9 @@ power_libs = $(POWER_KIT)/lib/sg13g2_stdcell_$(POWER_CELLS_$(1)).lib \
   $(foreach macro,$(POWER_MACROS),$(POWER_KIT)/lib/$(macro)_$(POWER_SRAMS_$(1)).lib)
 power_spef = $(POWER_SPEF_DIR)/$(POWER_CELLS_$(1)).spef
 
-# grid analysis at 1.25 times the peak workload, against the block's share
-# of the drop (1.2% at the workload's power)
+# The grid is solved at the peak workload's power. It is linear, so the
+# drops and currents are then scaled to 1.25 times that power, and the drop
+# is held to the block's share there (1.2% at the workload's power).
 POWER_SCALE := 1.25
 POWER_IR_CORNER ?= typ
 POWER_IR_LIMIT := 1.5
@@ -101,7 +102,7 @@ $(POWER_IR_DIR)/ir.rpt: $(POWER_SAIF) $(POWER_DEF) $(call power_spef,$(POWER_IR_
 	rm -rf $(POWER_IR_DIR)
 	mkdir -p $(POWER_IR_DIR)
 	$(call POWER_OPENROAD,$(POWER_IR_CORNER),POWER_DEF=$(POWER_DEF) POWER_IR_DIR=$(POWER_IR_DIR) \
-	  POWER_SCALE=$(POWER_SCALE) POWER_SUPPLY=$(POWER_SUPPLY_$(POWER_IR_CORNER)) POWER_TAPS=$(POWER_TAPS)) \
+	  POWER_SUPPLY=$(POWER_SUPPLY_$(POWER_IR_CORNER)) POWER_TAPS=$(POWER_TAPS)) \
 	  scripts/power_grid.tcl > $(POWER_IR_DIR)/grid.log 2>&1 || { tail -20 $(POWER_IR_DIR)/grid.log; exit 1; }
 	for net in VDD VSS; do
 	  if [ -s $(POWER_IR_DIR)/$$net.errors ]; then
@@ -110,7 +111,8 @@ $(POWER_IR_DIR)/ir.rpt: $(POWER_SAIF) $(POWER_DEF) $(call power_spef,$(POWER_IR_
 	  fi
 	done
 	python3 scripts/ir_report.py --def $(POWER_DEF) --log $(POWER_IR_DIR)/grid.log \
-	  --supply $(POWER_SUPPLY_$(POWER_IR_CORNER)) --limit $(POWER_IR_LIMIT) --picture $(POWER_IR_DIR)/drop_map.png \
+	  --supply $(POWER_SUPPLY_$(POWER_IR_CORNER)) --limit $(POWER_IR_LIMIT) --scale $(POWER_SCALE) \
+	  --picture $(POWER_IR_DIR)/drop_map.png \
 	  $(foreach net,VDD VSS,$(net)=$(POWER_IR_DIR)/$(net).voltage.csv,$(POWER_IR_DIR)/$(net).vsrc) > $@.new
 	mv $@.new $@
 	cat $@
@@ -118,15 +120,15 @@ $(POWER_IR_DIR)/ir.rpt: $(POWER_SAIF) $(POWER_DEF) $(call power_spef,$(POWER_IR_
 # The committed picture is made with POWER_MAP=doc/images/ir_drop.png.
 power-map: $(POWER_IR_DIR)/ir.rpt
 	python3 scripts/ir_report.py --def $(POWER_DEF) --log $(POWER_IR_DIR)/grid.log \
-	  --supply $(POWER_SUPPLY_$(POWER_IR_CORNER)) --limit $(POWER_IR_LIMIT) --picture $(POWER_MAP) \
+	  --supply $(POWER_SUPPLY_$(POWER_IR_CORNER)) --limit $(POWER_IR_LIMIT) --scale $(POWER_SCALE) \
+	  --picture $(POWER_MAP) \
 	  $(foreach net,VDD VSS,$(net)=$(POWER_IR_DIR)/$(net).voltage.csv,$(POWER_IR_DIR)/$(net).vsrc)
 
-# Supply current density of the grid currents above. They already carry the
-# 1.25 factor, so the check takes them as they are.
+# supply current density of the grid currents above
 power-em: $(POWER_IR_DIR)/ir.rpt
 	mkdir -p $(POWER_DIR)/em
 	$(MAKE) --no-print-directory check-em EM_RUN=$(POWER_DIR) CHECKS_DIR=$(POWER_DIR)/em \
-	  CHECKS_DEF=$(POWER_DEF) EM_CURRENT_SCALE=1 2>&1 | tee $(POWER_DIR)/em/em.rpt
+	  CHECKS_DEF=$(POWER_DEF) EM_CURRENT_SCALE=$(POWER_SCALE) 2>&1 | tee $(POWER_DIR)/em/em.rpt
 
 # the activity, pin mapping and drop checks on their own cases, each of which must fail
 power-cases:
@@ -148,6 +150,6 @@ power-cases:
 	  tests/cases/saif_missing_net/nets.saif /dev/null
 	case=tests/cases/ir_over_limit
 	expect_fail $$case python3 scripts/ir_report.py --def $$case/layout.def --log $$case/grid.log \
-	  --supply $(POWER_SUPPLY_typ) --limit $(POWER_IR_LIMIT) \
+	  --supply $(POWER_SUPPLY_typ) --limit $(POWER_IR_LIMIT) --scale 1 \
 	  $(foreach net,VDD VSS,$(net)=$$case/$(net).voltage.csv,$$case/$(net).vsrc)
 	exit $$status

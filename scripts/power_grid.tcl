@@ -13,20 +13,6 @@ set out $::env(POWER_IR_DIR)
 report_activity_annotation > $out/activity.rpt
 report_power -digits 4 > $out/power.rpt
 
-# The grid analysis takes each instance's power from the timer unless it is
-# given, so every instance is given its own power times the scale.
-set scale $::env(POWER_SCALE)
-set scene [sta::cmd_scene]
-set total 0.0
-set count 0
-foreach inst [get_cells *] {
-  set power [expr {$scale * [lindex [sta::instance_power $inst $scene] 3]}]
-  set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $inst] getName] -power $power
-  set total [expr {$total + $power}]
-  incr count
-}
-puts [format "instance power: %d instances, %.4f W at %g times the workload" $count $total $scale]
-
 # supply taps as the voltage sources
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -47,6 +33,9 @@ foreach net {VDD VSS} voltage [list $::env(POWER_SUPPLY) 0.0] {
     error "$net has $taps taps, $::env(POWER_TAPS) expected"
   }
 
+  # Solved at the workload's own power and scaled afterwards, because a
+  # power given with set_pdnsim_inst_power is added to the timer's own
+  # instead of replacing it.
   set_pdnsim_net_voltage -net $net -voltage $voltage
   analyze_power_grid -net $net -vsrc $sources -error_file $out/$net.errors \
     -voltage_file $out/$net.voltage.csv -enable_em -em_outfile $out/$net.current.csv
