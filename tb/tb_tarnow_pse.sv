@@ -2023,10 +2023,28 @@ module tb_tarnow_pse;
       run_lines(3, 3);
       begin
         wait (lines_done == base + 2);
-        repeat (501) @(negedge clk_core);
-        enter_bist();
+        repeat (500) @(negedge clk_core);
+        if (core_edge[0]) report_error("bench: BIST entry not one clk_core edge after a clk_axi edge");
+        fork
+          axi_transfer(1'b0, STATUS, '0, 4'h0, MODE_FREE, 0, result);
+          begin
+            @(negedge clk_core);
+            enter_bist();
+          end
+        join
       end
     join
+
+    // The STATUS read, with its handshake at T1, returns the value from T2,
+    // when DRAINED is already set. A gradient-bank read of the flushed column
+    // after T1 would hold DRAINED low until T3, and that is the only sign of
+    // such a read at the ports.
+    if (result.handshake != bist_entry_edge + 1)
+      report_error($sformatf("bench: STATUS handshake at edge %0d, T1 is %0d", result.handshake,
+                             bist_entry_edge + 1));
+    else if (result.resp !== OKAY || result.rdata[3:0] !== 4'b0011)
+      report_error($sformatf("STATUS %08h, response %0d, read at T1 of BIST entry: DRAINED or BIST_ACTIVE clear",
+                             result.rdata, result.resp));
     wait_bist_done();
     leave_bist();
 
