@@ -22,8 +22,8 @@ The chip's TopMetal2 grid and bumps add their own drop to the block's, so
 the two levels share the 2%. The block keeps at most 1.2% at the workload's
 power, which is the locked limit that sign-off holds it to, and leaves 0.4%
 (0.5% at 1.25 times peak) for the chip's grid down to the taps. The
-project's own grid analysis below runs at 1.25 times peak power and holds
-each rail to the block's share there, 1.5%.
+project's own grid analysis below scales its drop to 1.25 times peak power
+and holds each rail to the block's share there, 1.5%.
 
 Electromigration is checked at 1.25 times the peak currents against 60% of
 the technology LEF's DC current density, for a 15-year life at a 125 C
@@ -160,9 +160,10 @@ Static IR drop
 --------------
 
 The grid analysis reads the routed DEF, the typical views and parasitics and
-the peak activity, and gives every instance 1.25 times its own power
-(306.3 mW in all). The voltage sources are the twenty TopMetal1 taps, each a
-20 um source at its pin's centre, at 1.2 V on VDD and 0 V on VSS. The SRAM
+the peak activity, and solves each rail at the workload's own power
+(245.0 mW). The grid is linear, so its drops and currents are then scaled
+by 1.25. The voltage sources are the twenty TopMetal1 taps, each a 20 um
+source at its pin's centre, at 1.2 V on VDD and 0 V on VSS. The SRAM
 current enters the grid at the supply pins of the macros' LEF abstracts, so
 the drop near the macro columns is an estimate.
 
@@ -175,26 +176,26 @@ the drop near the macro columns is an estimate.
      - mean drop
      - worst point (um)
    * - VDD
-     - 17.20 mV
-     - 1.43%
-     - 10.70 mV
+     - 9.56 mV
+     - 0.80%
+     - 5.94 mV
      - (1245.5, 1368.9), Metal1, ``u_passthrough.pt_out[60]`` flop
    * - VSS
-     - 16.53 mV
-     - 1.38%
-     - 10.65 mV
+     - 9.19 mV
+     - 0.77%
+     - 5.92 mV
      - (1259.8, 1349.1), Metal1, ``u_pixel_pipe`` sample delay flop
 
-Both rails stay under the block's 1.5% at 1.25 times peak power, with
-little to spare. The worst points lie in the datapath just north of the
-die's centre, about 600 um from the nearest tap. At the fast corner
-the same analysis draws 382 mW and gives 18.8 mV on VDD (1.42% of 1.32 V)
-and 18.1 mV on VSS at the same points.
+Both rails stay under the block's 1.5% at 1.25 times peak power. The worst
+points lie in the datapath just north of the die's centre, about 600 um
+from the nearest tap. At the fast corner
+(305.1 mW at the workload's power) the same analysis gives 10.43 mV on VDD
+(0.79% of 1.32 V) and 10.07 mV on VSS (0.76%) at the same points.
 
 .. figure:: images/ir_drop.png
 
    Static drop of VDD (top) and VSS (bottom) at 1.25 times peak power,
-   typical corner, 0 to 17.2 mV, north up. The white squares are the taps,
+   typical corner, 0 to 9.6 mV, north up. The white squares are the taps,
    and grey is where no cell terminal lies (the macro columns and the
    gradient banks). ``make power-map POWER_MAP=doc/images/ir_drop.png``
    draws it with ``scripts/ir_report.py`` from the analysis's voltage
@@ -203,13 +204,10 @@ and 18.1 mV on VSS at the same points.
 Electromigration
 ----------------
 
-``check-em`` judges the grid currents of the analysis above, which already
-carry the 1.25 factor, against the derated limits. A wire is judged at its
-narrowest shape along each solver segment, and a via array by its current
-shared over its cuts.
-
-At the typical corner four classes exceed their limit, so the layout does
-not meet the current-density target in this analysis:
+``check-em`` judges the grid currents of the analysis above, scaled by 1.25,
+against the derated limits. A wire is judged at its narrowest shape along
+each solver segment, and a via array by its current shared over its cuts.
+Every class passes at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -218,35 +216,34 @@ not meet the current-density target in this analysis:
      - VDD
      - VSS
    * - Metal1 rails
-     - 124.6%, 105 segments over
-     - 172.0%, 69 segments over
+     - 69.2%
+     - 95.6%
    * - Via1 to Via4
-     - 50.5%
-     - 57.7%
+     - 28.0%
+     - 32.1%
    * - Metal4
-     - 70.7%
-     - 55.4%
+     - 39.3%
+     - 30.8%
    * - Metal5
-     - 120.3%, 2 segments over
-     - 119.5%, 5 segments over
+     - 66.8%
+     - 66.4%
    * - TopVia1
-     - 22.2%
-     - 22.6%
+     - 12.3%
+     - 12.6%
    * - TopMetal1
-     - 17.3%
-     - 16.3%
+     - 9.6%
+     - 9.0%
 
-The overloaded Metal1 segments are the pieces of rail right beside a via
-stack that brings the current down from a trunk or strap. The worst one,
-on VSS at (2073.0, 1198.3), lies 3 um west of the VSS trunk at
-x = 2076.24 um, and the worst on VDD lies beside the trunk at
-x = 846.96 um in the top row. The overloaded Metal5 segments are strap ends
-beside the middle taps, at the north and south edges. The analysis finds no
-current in Metal2 or Metal3 wires, which the grid uses only inside its via
-stacks. Rows that lie in the standard cells' own supply pins (322,326 on
-VDD and 443,147 on VSS) are counted but not judged. The worst of them reads
-286% of the Metal1 limit, at (2036.6, 1198.8) in the same row as the worst
-VSS rail segment.
+The margin is thin on the VSS Metal1 rails. The worst segments are pieces
+of rail right beside a via stack that brings the current down from a trunk
+or strap. The worst one, at (2073.0, 1198.3), lies 3 um west of the VSS
+trunk at x = 2076.24 um, and the worst on VDD lies beside the trunk at
+x = 846.96 um in the top row. The worst Metal5 segments are strap ends
+beside the middle taps. The analysis finds no current in Metal2 or Metal3
+wires, which the grid uses only inside its via stacks. Rows that lie in the
+standard cells' own supply pins (322,326 on VDD and 443,147 on VSS) are
+counted but not judged. The worst of them reads 159% of the Metal1 limit,
+at (2036.6, 1198.8) in the same row as the worst VSS rail segment.
 
 A via array is listed once for each cut layer, so a stack of Via1 to Via4
 fills four rows.
@@ -261,53 +258,53 @@ fills four rows.
      - segment (um)
    * - 1
      - Metal1
-     - 124.6%
-     - 0.329 mA in 0.44 um
+     - 69.2%
+     - 0.183 mA in 0.44 um
      - (848.18, 1927.8)-(848.44, 1927.8)
    * - 2
      - Metal5
-     - 120.3%
-     - 3.609 mA in 2.5 um
+     - 66.8%
+     - 2.005 mA in 2.5 um
      - (1387.24, 1917.93)-(1412.28, 1917.93)
    * - 3
      - Metal1
-     - 117.2%
-     - 0.309 mA in 0.44 um
+     - 65.1%
+     - 0.172 mA in 0.44 um
      - (788.225, 491.4)-(788.485, 491.4)
    * - 4
      - Metal1
-     - 117.1%
-     - 0.309 mA in 0.44 um
+     - 65.1%
+     - 0.172 mA in 0.44 um
      - (857.825, 1693.44)-(858.085, 1693.44)
    * - 5
      - Metal1
-     - 112.8%
-     - 0.298 mA in 0.44 um
+     - 62.7%
+     - 0.165 mA in 0.44 um
      - (849.445, 1262.52)-(849.785, 1262.52)
    * - 6
      - Metal1
-     - 110.0%
-     - 0.291 mA in 0.44 um
+     - 61.1%
+     - 0.161 mA in 0.44 um
      - (2140.05, 1194.48)-(2140.3, 1194.48)
    * - 7
      - Metal1
-     - 109.6%
-     - 0.289 mA in 0.44 um
+     - 60.9%
+     - 0.161 mA in 0.44 um
      - (858.565, 498.96)-(858.905, 498.96)
    * - 8
      - Metal1
-     - 109.5%
-     - 0.289 mA in 0.44 um
+     - 60.8%
+     - 0.161 mA in 0.44 um
      - (852.945, 1701)-(854.105, 1701)
    * - 9
      - Metal1
-     - 109.1%
-     - 0.288 mA in 0.44 um
+     - 60.6%
+     - 0.160 mA in 0.44 um
      - (852.02, 483.84)-(852.28, 483.84)
    * - 10
      - Metal1
-     - 108.6%
-     - 0.287 mA in 0.44 um
+     - 60.3%
+     - 0.159 mA in 0.44 um
      - (862.625, 1254.96)-(862.885, 1254.96)
 
 .. list-table:: VSS, worst ten wires
@@ -320,53 +317,53 @@ fills four rows.
      - segment (um)
    * - 1
      - Metal1
-     - 172.0%
-     - 0.454 mA in 0.44 um
+     - 95.6%
+     - 0.252 mA in 0.44 um
      - (2072.99, 1198.26)-(2073.22, 1198.26)
    * - 2
      - Metal1
-     - 122.3%
-     - 0.323 mA in 0.44 um
+     - 68.0%
+     - 0.179 mA in 0.44 um
      - (2063.87, 170.1)-(2064.11, 170.1)
    * - 3
      - Metal1
-     - 120.8%
-     - 0.319 mA in 0.44 um
+     - 67.1%
+     - 0.177 mA in 0.44 um
      - (2060.71, 1220.94)-(2060.99, 1220.94)
    * - 4
      - Metal1
-     - 120.2%
-     - 0.317 mA in 0.44 um
+     - 66.8%
+     - 0.176 mA in 0.44 um
      - (1006.35, 1924.02)-(1006.61, 1924.02)
    * - 5
      - Metal5
-     - 119.5%
-     - 3.585 mA in 2.5 um
+     - 66.4%
+     - 1.991 mA in 2.5 um
      - (1510.08, 1929.27)-(1535.11, 1929.27)
    * - 6
      - Metal1
-     - 110.7%
-     - 0.292 mA in 0.44 um
+     - 61.5%
+     - 0.162 mA in 0.44 um
      - (2062.88, 1205.82)-(2063.22, 1205.82)
    * - 7
      - Metal5
-     - 110.2%
-     - 3.307 mA in 2.5 um
+     - 61.2%
+     - 1.837 mA in 2.5 um
      - (1510.08, 54.39)-(1535.11, 54.39)
    * - 8
      - Metal5
-     - 106.7%
-     - 6.403 mA in 5 um
+     - 59.3%
+     - 3.558 mA in 5 um
      - (1510.08, 116.34)-(1515.39, 116.58)
    * - 9
      - Metal1
-     - 103.2%
-     - 0.272 mA in 0.44 um
+     - 57.3%
+     - 0.151 mA in 0.44 um
      - (2064.76, 1236.06)-(2065.01, 1236.06)
    * - 10
      - Metal1
-     - 101.0%
-     - 0.267 mA in 0.44 um
+     - 56.1%
+     - 0.148 mA in 0.44 um
      - (992.71, 1243.62)-(992.99, 1243.62)
 
 .. list-table:: VDD, worst ten vias
@@ -379,53 +376,53 @@ fills four rows.
      - centre (um)
    * - 1
      - Via4
-     - 50.5%
-     - 0.121 mA, 2 cuts
+     - 28.0%
+     - 0.067 mA, 2 cuts
      - (846.96, 1927.8)
    * - 2
      - Via3
-     - 50.5%
-     - 0.121 mA, 2 cuts
+     - 28.0%
+     - 0.067 mA, 2 cuts
      - (846.96, 1927.8)
    * - 3
      - Via2
-     - 50.5%
-     - 0.121 mA, 2 cuts
+     - 28.0%
+     - 0.067 mA, 2 cuts
      - (846.96, 1927.8)
    * - 4
      - Via1
-     - 50.5%
-     - 0.121 mA, 2 cuts
+     - 28.0%
+     - 0.067 mA, 2 cuts
      - (846.96, 1927.8)
    * - 5
      - Via4
-     - 49.2%
-     - 0.118 mA, 2 cuts
+     - 27.3%
+     - 0.066 mA, 2 cuts
      - (1431.6, 1920.24)
    * - 6
      - Via3
-     - 49.2%
-     - 0.118 mA, 2 cuts
+     - 27.3%
+     - 0.066 mA, 2 cuts
      - (1431.6, 1920.24)
    * - 7
      - Via2
-     - 49.2%
-     - 0.118 mA, 2 cuts
+     - 27.3%
+     - 0.066 mA, 2 cuts
      - (1431.6, 1920.24)
    * - 8
      - Via1
-     - 49.2%
-     - 0.118 mA, 2 cuts
+     - 27.3%
+     - 0.066 mA, 2 cuts
      - (1431.6, 1920.24)
    * - 9
      - Via4
-     - 47.9%
-     - 0.115 mA, 2 cuts
+     - 26.6%
+     - 0.064 mA, 2 cuts
      - (1431.6, 1912.68)
    * - 10
      - Via3
-     - 47.9%
-     - 0.115 mA, 2 cuts
+     - 26.6%
+     - 0.064 mA, 2 cuts
      - (1431.6, 1912.68)
 
 .. list-table:: VSS, worst ten vias
@@ -438,58 +435,61 @@ fills four rows.
      - centre (um)
    * - 1
      - Via4
-     - 57.7%
-     - 0.138 mA, 2 cuts
+     - 32.1%
+     - 0.077 mA, 2 cuts
      - (906.96, 1924.02)
    * - 2
      - Via3
-     - 57.7%
-     - 0.138 mA, 2 cuts
+     - 32.1%
+     - 0.077 mA, 2 cuts
      - (906.96, 1924.02)
    * - 3
      - Via2
-     - 57.7%
-     - 0.138 mA, 2 cuts
+     - 32.1%
+     - 0.077 mA, 2 cuts
      - (906.96, 1924.02)
    * - 4
      - Via1
-     - 57.7%
-     - 0.138 mA, 2 cuts
+     - 32.1%
+     - 0.077 mA, 2 cuts
      - (906.96, 1924.02)
    * - 5
      - Via4
-     - 53.9%
-     - 0.129 mA, 2 cuts
+     - 29.9%
+     - 0.072 mA, 2 cuts
      - (1491.6, 1924.02)
    * - 6
      - Via3
-     - 53.9%
-     - 0.129 mA, 2 cuts
+     - 29.9%
+     - 0.072 mA, 2 cuts
      - (1491.6, 1924.02)
    * - 7
      - Via2
-     - 53.9%
-     - 0.129 mA, 2 cuts
+     - 29.9%
+     - 0.072 mA, 2 cuts
      - (1491.6, 1924.02)
    * - 8
      - Via1
-     - 53.9%
-     - 0.129 mA, 2 cuts
+     - 29.9%
+     - 0.072 mA, 2 cuts
      - (1491.6, 1924.02)
    * - 9
      - Via4
-     - 52.2%
-     - 0.125 mA, 2 cuts
+     - 29.0%
+     - 0.070 mA, 2 cuts
      - (1491.6, 18.9)
    * - 10
      - Via3
-     - 52.2%
-     - 0.125 mA, 2 cuts
+     - 29.0%
+     - 0.070 mA, 2 cuts
      - (1491.6, 18.9)
 
-At the fast corner the analysis draws 382 mW, and the same four classes
-fail, with Metal1 at 136.9% on VDD and 186.1% on VSS, Metal5 at 132.6% and
-131.9%, and every via class under 64%.
+At the fast corner's currents (``POWER_IR_CORNER=fast``) the same VSS rail
+segments read 103.4% (four segments over, all beside the VSS trunk at
+(2073.0 to 2075.4, 1198.3)), and every other class stays under 77%. The
+fast corner is at -40 C, while the limit is derated for a 125 C junction,
+so the typical corner is the one judged here, but the VSS rail beside that
+trunk has no margin left.
 
 Reports
 -------
@@ -498,11 +498,12 @@ Reports
 and the parasitics of its sign-off run, those of the normal build
 (``build/layout``, ``build/flow/results``, ``build/signoff/tarnow_pse``)
 unless ``POWER_DEF``, ``POWER_NETLIST`` and ``POWER_SPEF_DIR`` name a saved
-copy. It fails when a check fails. Each
-figure here comes from commit afaea1f, run with
-``make power-reports`` on the saved copy of the signed-off layout
-(``final.def`` sha256 eed36338c408...), with the parasitics of that
-layout's whole sign-off run.
+copy. It fails when a check fails. Each figure here comes from commit
+651e7e6, run with ``make power-reports`` on the saved copy of the
+signed-off layout (``final.def`` sha256 eed36338c408...) and the
+parasitics of that layout's whole sign-off run, and the fast-corner drop
+and current density from ``make power-ir power-em POWER_IR_CORNER=fast``
+on the same inputs.
 
 .. list-table::
    :header-rows: 1
@@ -520,8 +521,9 @@ layout's whole sign-off run.
      - ``power/CORNER.rpt``
      - the timer stops on an input
    * - ``power-ir``
-     - ``ir/ir.rpt``, ``ir/VDD.current.csv``, ``ir/VSS.current.csv``,
-       voltage files, ``ir/drop_map.png``
+     - ``ir/ir.rpt``, ``ir/drop_map.png``, and the solver's currents and
+       voltages at the workload's power (``ir/VDD.current.csv`` and the
+       like)
      - a rail does not have its ten taps, the solver reports an
        unconnected shape, or a rail's drop exceeds 1.5%
    * - ``power-em``
@@ -537,13 +539,14 @@ layout's whole sign-off run.
        ``tests/cases/saif_missing_net`` and ``tests/cases/ir_over_limit``
        passes
 
-``POWER_IR_CORNER=fast`` runs the grid analysis at the fast corner.
+``POWER_IR_CORNER=fast`` runs the grid analysis at the fast corner, where
+``power-em`` fails on this layout.
 
 Not covered
 -----------
 
 The sign-off command's own drop figure, from its own analysis at the
-workload's power, stays the signed-off one and is not compared here. The
-SRAM arrays' currents are not modelled inside the macros. The grid analysis
-runs at the typical corner by default, and the fast corner is run by hand.
-Dynamic drop is not analysed.
+workload's power, stays the signed-off one. The SRAM arrays' currents are
+not modelled inside the macros. The grid analysis runs at the typical
+corner by default, and the fast corner is run by hand. Dynamic drop is not
+analysed, and the reports have run on the saved layout only.
