@@ -49,6 +49,7 @@ POWER_MAP ?= $(POWER_DIR)/ir/drop_map.png
 POWER_ACTIVITY_DIR := $(POWER_DIR)/activity
 POWER_SAIF := $(POWER_ACTIVITY_DIR)/peak.saif
 POWER_IR_DIR := $(POWER_DIR)/ir
+
 # an OpenROAD script at corner $(1), with more settings $(2)
 POWER_OPENROAD = env POWER_LEFS="$(POWER_LEFS)" POWER_LIBS="$(call power_libs,$(1))" \
   POWER_SPEF=$(call power_spef,$(1)) POWER_SAIF=$(POWER_SAIF) $(2) \
