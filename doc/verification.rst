@@ -93,6 +93,42 @@ In the whole sign-off run on the layout of 6c27b5d, the mutant check caught
 and coverage reached 98.4% of lines and 97.8% of branches. The survivors,
 each of which gets a better test, are listed by the check.
 
+Three mutants survived that run and the ones before it. One of them is now
+caught by ``test=mbist``. It holds the flush term of the surface unit's
+early bank read at 1, so that a BIST entry whose flush meets an even column
+in the gradient stage still reads the gradient banks after T1, where the
+specification puts the last functional access. That read reaches no output
+data, but it keeps DRAINED low for one more edge. At the second BIST entry
+the run reads STATUS with its handshake at T1, so that the read returns the
+value from before T3, and expects DRAINED and BIST_ACTIVE set. The
+specification gives no edge for DRAINED at BIST entry, so the check holds
+the RTL to its own, T2. The check was seen to fail on a copy of the RTL
+with this mutation (STATUS 0x22).
+
+The other two cannot be told from the design at the ports, and they remain
+as weaknesses of the bench. All twelve runs pass on copies of the RTL with
+each of them. With the new check, the mutant check alone on b7f8317 caught
+29 of 30 mutants over all modules (96.7%) and 19 of 20 in control logic
+(95%), and these two were its only survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no test at the ports sees it
+   * - read enable of the table macro ``u_table2_0`` held at 1
+       (``tarnow_pse``)
+     - The enable differs from the design only during a table write over
+       AXI4-Lite, when the macro's memory enable is also high. The macro
+       then writes through, and its pin-side register loads the written
+       word in place of the word read last. That register is used by the
+       fit, by the table read-back and by the BIST comparator, and each of
+       these uses comes after a read of the same macro that loads the
+       register again, so the written word never reaches a port.
+   * - ``cfg_tab_ren`` in ``pse_regs`` held at 1
+     - The same change at all twelve table macros at once, with the same
+       outcome.
+
 The project's own checks
 ------------------------
 
@@ -165,8 +201,9 @@ resets and the clock-domain crossings to sign-off. No run exercises a
 refit count of 1 in the testbench, since that count is not built. A core
 reset during BIST, which ends BIST without the idle cycles, is not
 simulated, and neither are the core and AXI4-Lite resets together in
-mid-transfer. No run checks the edge at which a read of STATUS or
-LINE_ERRORS sees a value that changes under it, and the BIST exit in
+mid-transfer. Apart from DRAINED at a BIST entry, no run checks the edge at
+which a read of STATUS or LINE_ERRORS sees a value that changes under it,
+and the BIST exit in
 ``test=axi_races`` checks that each answer matches its effect, not the
 edge at which configuration is taken again.
 
