@@ -551,7 +551,9 @@ handshake edge of the transfer in question.
      - ``workload``
    * - read of STATUS or LINE_ERRORS while the value changes
      - order free. The read returns the value at H+2.
-     - no run checks the edge
+     - ``mbist`` checks one such edge, a STATUS read whose handshake is at
+       T1 of a BIST entry, which must see DRAINED and BIST_ACTIVE set. No
+       run checks LINE_ERRORS there.
    * - ``rst_core_n`` during BIST
      - BIST ends at once, without the idle cycles, and the macro contents
        are undefined
