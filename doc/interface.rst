@@ -430,7 +430,8 @@ The fail-map bits are: 0 to 7 the sample banks ``u_sbank0`` to ``u_sbank7``,
 DRAINED is set when RUN is clear, no beat is left in the sample writer, no
 line is being read, and no pixel is in the fit, normalisation or surface
 pipelines. A line whose curvature is still owed does not count, since that
-curvature never leaves after a stop.
+curvature never leaves after a stop. At a BIST entry, a STATUS read whose
+handshake is at T1 returns DRAINED and BIST_ACTIVE set.
 
 Where requests meet
 -------------------
