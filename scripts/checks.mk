@@ -28,6 +28,7 @@ CHECKS_DEF ?= build/layout/final.def
 
 # supply current density and the clock trunk
 EM_RUN ?= $(CHECKS_DIR)/signoff-ir
+EM_CURRENTS ?= $(EM_RUN)/ir
 EM_NETS := VDD VSS
 EM_CURRENT_SCALE := 1.25
 EM_DENSITY_SHARE := 0.6
@@ -126,7 +127,7 @@ check-em:
 	fi
 	python3 scripts/check_em.py --lef $(CHECKS_TECH_LEF) --shapes $(CHECKS_DIR)/supply-shapes.tsv \
 	  --scale $(EM_CURRENT_SCALE) --share $(EM_DENSITY_SHARE) --worst $(EM_WORST) \
-	  $(foreach net,$(EM_NETS),$(EM_RUN)/ir/$(net).current.csv)
+	  $(foreach net,$(EM_NETS),$(EM_CURRENTS)/$(net).current.csv)
 
 # width of the clock trunk in the routed DEF
 check-trunk:

@@ -128,7 +128,7 @@ power-map: $(POWER_IR_DIR)/ir.rpt
 # supply current density of the grid currents above
 power-em: $(POWER_IR_DIR)/ir.rpt
 	mkdir -p $(POWER_DIR)/em
-	$(MAKE) --no-print-directory check-em EM_RUN=$(POWER_DIR) CHECKS_DIR=$(POWER_DIR)/em \
+	$(MAKE) --no-print-directory check-em EM_CURRENTS=$(POWER_IR_DIR) CHECKS_DIR=$(POWER_DIR)/em \
 	  CHECKS_DEF=$(POWER_DEF) EM_CURRENT_SCALE=$(POWER_SCALE) 2>&1 | tee $(POWER_DIR)/em/em.rpt
 
 # the activity, pin mapping and drop checks on their own cases, each of which must fail
