@@ -315,9 +315,10 @@ A first grid with 20 um trunks and no Metal5 in the datapath dropped
 several times as far, because its finer TopMetal1 straps reached the taps
 only through the rails. These figures were taken on the grid with 5 um
 datapath straps, which crossed rails of the other net. On the present
-grid, the whole sign-off run on the layout of 0ae6725 read a drop of 0.64%
-on VDD and 0.61% on VSS at 248 mW, and the current-density check put the
-worst Metal1 rail at 93.8% of its derated limit. With six pairs of 10 um
+grid, the whole sign-off run of release 1.0 (ceca43f) read a drop of 0.61%
+on VDD and 0.60% on VSS at 244 mW, and the current-density check put the
+worst Metal1 rail at 84.4% of its derated limit (93.8% on the layout of
+0ae6725). With six pairs of 10 um
 finer straps in place of twelve of 5 um, a rail beside the VSS trunk east
 of the middle read 101.2% (layout of 6c27b5d).
 

@@ -47,7 +47,7 @@ The 144-bit pass-through bus enters west and leaves east in the same bit
 order, with ``pt_out[i]`` at the height of ``pt_in[i]``, so the wires between
 the copies run straight. The west copy's AXI4-Lite pins on its east edge
 then face the east copy, so the chip must keep a routing channel of at
-least 80 um between the copies. In the layout of 0ae6725 the pins lie as
+least 80 um between the copies. In the layout of release 1.0 (ceca43f) the pins lie as
 follows:
 
 .. list-table::
@@ -138,8 +138,8 @@ x = (2k+1) W/10 + 30 um (k = 0 to 4):
 The chip's TopMetal2 grid must land on all twenty taps of each copy. The
 static IR drop is shared between the two levels as :doc:`power` gives it.
 The chip's grid, from its bumps down to the taps, may drop at most 0.4% of
-the supply at the peak workload's power. The sign-off run of the layout of
-0ae6725 gave 248 mW for one copy at the peak workload and the typical
+the supply at the peak workload's power. The sign-off run of release 1.0
+(ceca43f) gave 244 mW for one copy at the peak workload and the typical
 corner.
 
 Resets
@@ -201,8 +201,8 @@ and the SRAM macros are not on the chains.
 
 The 16 chains run from ``test_si[i]`` to ``test_so[i]``, and no chain
 inverts. Each scan end has 40% of its clock's period as its budget (16 ns
-in shift). The lengths below were traced through the routed netlist of the
-layout of 0ae6725 by the scan check's chain tracer:
+in shift). The lengths below were traced through the routed netlist of
+release 1.0 (ceca43f) by the scan check of ``make signoff``:
 
 .. list-table::
    :header-rows: 1

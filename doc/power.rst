@@ -99,13 +99,13 @@ result is ``activity/peak.saif`` (scope ``tb_tarnow_pse/dut``).
    * - item
      - figure
    * - netlist cells
-     - 145,773
+     - 144,110
    * - nets with activity, of the netlist's nets
-     - 152,201 of 152,201
+     - 150,538 of 150,538
    * - pins annotated by the timer
-     - 504,024
+     - 500,106
    * - pins without activity
-     - 3,933, all unconnected ``Q_N`` outputs of flops
+     - 4,061, unconnected ``Q_N`` outputs of flops and the like
    * - window recorded
      - 48,649.2 ns of 48,650.1 ns
 
@@ -128,17 +128,17 @@ pins and their input capacitance is not counted.
      - typical, 1.2 V, 25 C
      - fast, 1.32 V, -40 C
    * - sequential
-     - 62.8
-     - 76.2
-     - 91.6
+     - 63.1
+     - 76.6
+     - 91.9
    * - combinational
-     - 50.4
-     - 61.5
-     - 74.6
+     - 49.2
+     - 60.0
+     - 72.7
    * - clock
-     - 17.1
-     - 20.9
-     - 25.2
+     - 15.1
+     - 18.3
+     - 21.8
    * - SRAM macros (estimate)
      - 72.1
      - 86.3
@@ -148,20 +148,20 @@ pins and their input capacitance is not counted.
      - 29.4, 5.1, 51.8
      - 38.4, 6.9, 68.4
    * - leakage, all groups
-     - 0.16
+     - 0.15
      - 0.03
      - 0.07
    * - total
-     - 202.4
-     - 245.0
-     - 305.1
+     - 199.5
+     - 241.2
+     - 300.1
 
 Static IR drop
 --------------
 
 The grid analysis reads the routed DEF, the typical views and parasitics and
 the peak activity, and solves each rail at the workload's own power
-(245.0 mW). The grid is linear, so its drops and currents are then scaled
+(241.2 mW). The grid is linear, so its drops and currents are then scaled
 by 1.25. The voltage sources are the twenty TopMetal1 taps, each a 20 um
 source at its pin's centre, at 1.2 V on VDD and 0 V on VSS. The SRAM
 current enters the grid at the supply pins of the macros' LEF abstracts, so
@@ -176,26 +176,26 @@ the drop near the macro columns is an estimate.
      - mean drop
      - worst point (um)
    * - VDD
-     - 9.56 mV
-     - 0.80%
-     - 5.94 mV
-     - (1245.5, 1368.9), Metal1, ``u_passthrough.pt_out[60]`` flop
-   * - VSS
-     - 9.19 mV
+     - 9.18 mV
      - 0.77%
-     - 5.92 mV
-     - (1259.8, 1349.1), Metal1, ``u_pixel_pipe`` sample delay flop
+     - 5.84 mV
+     - (1211.9, 1421.8), Metal1, ``u_passthrough.pt_out[121]`` flop
+   * - VSS
+     - 9.00 mV
+     - 0.75%
+     - 5.82 mV
+     - (1304.0, 1341.6), Metal1, an output buffer of the datapath
 
 Both rails stay under the block's 1.5% at 1.25 times peak power. The worst
-points lie in the datapath just north of the die's centre, about 600 um
-from the nearest tap. At the fast corner
-(305.1 mW at the workload's power) the same analysis gives 10.43 mV on VDD
-(0.79% of 1.32 V) and 10.07 mV on VSS (0.76%) at the same points.
+points lie in the datapath near the die's centre, about 600 um from the
+nearest tap. At the fast corner (300.1 mW at the workload's power) the same
+analysis gives 10.00 mV on VDD (0.76% of 1.32 V) and 9.81 mV on VSS
+(0.74%).
 
 .. figure:: images/ir_drop.png
 
    Static drop of VDD (top) and VSS (bottom) at 1.25 times peak power,
-   typical corner, 0 to 9.6 mV, north up. The white squares are the taps,
+   typical corner, 0 to 9.2 mV, north up. The white squares are the taps,
    and grey is where no cell terminal lies (the macro columns and the
    gradient banks). ``make power-map POWER_MAP=doc/images/ir_drop.png``
    draws it with ``scripts/ir_report.py`` from the analysis's voltage
@@ -216,34 +216,33 @@ Every class passes at the typical corner:
      - VDD
      - VSS
    * - Metal1 rails
-     - 69.2%
-     - 95.6%
+     - 80.9%
+     - 85.8%
    * - Via1 to Via4
-     - 28.0%
-     - 32.1%
+     - 27.5%
+     - 31.8%
    * - Metal4
-     - 39.3%
-     - 30.8%
+     - 38.8%
+     - 30.5%
    * - Metal5
-     - 66.8%
-     - 66.4%
+     - 64.7%
+     - 65.2%
    * - TopVia1
      - 12.3%
-     - 12.6%
+     - 12.4%
    * - TopMetal1
-     - 9.6%
+     - 9.5%
      - 9.0%
 
-The margin is thin on the VSS Metal1 rails. The worst segments are pieces
-of rail right beside a via stack that brings the current down from a trunk
-or strap. The worst one, at (2073.0, 1198.3), lies 3 um west of the VSS
-trunk at x = 2076.24 um, and the worst on VDD lies beside the trunk at
-x = 846.96 um in the top row. The worst Metal5 segments are strap ends
-beside the middle taps. The analysis finds no current in Metal2 or Metal3
-wires, which the grid uses only inside its via stacks. Rows that lie in the
-standard cells' own supply pins (322,326 on VDD and 443,147 on VSS) are
-counted but not judged. The worst of them reads 159% of the Metal1 limit,
-at (2036.6, 1198.8) in the same row as the worst VSS rail segment.
+The worst segments are pieces of Metal1 rail right beside a via stack
+that brings the current down from a trunk or strap, at (807.2, 502.7) on
+VSS and (846.5, 514.1) on VDD, both in the west part of the datapath. The
+worst Metal5 segments are strap ends beside the middle taps. The analysis
+finds no current in Metal2 or Metal3 wires, which the grid uses only inside
+its via stacks. Rows that lie in the standard cells' own supply pins
+(324,007 on VDD and 439,410 on VSS) are counted but not judged. The worst of
+them reads 128.8% of the Metal1 limit on VDD and 108.4% on VSS, in the same
+rows as the worst rail segments.
 
 A via array is listed once for each cut layer, so a stack of Via1 to Via4
 fills four rows.
@@ -258,54 +257,54 @@ fills four rows.
      - segment (um)
    * - 1
      - Metal1
-     - 69.2%
-     - 0.183 mA in 0.44 um
-     - (848.18, 1927.8)-(848.44, 1927.8)
+     - 80.9%
+     - 0.214 mA in 0.44 um
+     - (846.52, 514.08)-(847.335, 514.08)
    * - 2
      - Metal5
-     - 66.8%
-     - 2.005 mA in 2.5 um
+     - 64.7%
+     - 1.940 mA in 2.5 um
      - (1387.24, 1917.93)-(1412.28, 1917.93)
    * - 3
      - Metal1
-     - 65.1%
-     - 0.172 mA in 0.44 um
-     - (788.225, 491.4)-(788.485, 491.4)
+     - 62.7%
+     - 0.166 mA in 0.44 um
+     - (2103.38, 1194.48)-(2103.64, 1194.48)
    * - 4
      - Metal1
-     - 65.1%
-     - 0.172 mA in 0.44 um
-     - (857.825, 1693.44)-(858.085, 1693.44)
+     - 61.5%
+     - 0.162 mA in 0.44 um
+     - (2146.95, 1217.16)-(2147.2, 1217.16)
    * - 5
      - Metal1
-     - 62.7%
-     - 0.165 mA in 0.44 um
-     - (849.445, 1262.52)-(849.785, 1262.52)
+     - 59.8%
+     - 0.158 mA in 0.44 um
+     - (847.265, 1927.8)-(847.525, 1927.8)
    * - 6
-     - Metal1
-     - 61.1%
-     - 0.161 mA in 0.44 um
-     - (2140.05, 1194.48)-(2140.3, 1194.48)
+     - Metal5
+     - 59.6%
+     - 1.788 mA in 2.5 um
+     - (1387.24, 43.05)-(1412.28, 43.05)
    * - 7
      - Metal1
-     - 60.9%
-     - 0.161 mA in 0.44 um
-     - (858.565, 498.96)-(858.905, 498.96)
+     - 58.6%
+     - 0.155 mA in 0.44 um
+     - (788.705, 506.52)-(788.965, 506.52)
    * - 8
      - Metal1
-     - 60.8%
-     - 0.161 mA in 0.44 um
-     - (852.945, 1701)-(854.105, 1701)
+     - 57.9%
+     - 0.153 mA in 0.44 um
+     - (860.065, 1912.68)-(860.325, 1912.68)
    * - 9
      - Metal1
-     - 60.6%
-     - 0.160 mA in 0.44 um
-     - (852.02, 483.84)-(852.28, 483.84)
+     - 57.2%
+     - 0.151 mA in 0.44 um
+     - (847.22, 1443.96)-(847.48, 1443.96)
    * - 10
      - Metal1
-     - 60.3%
-     - 0.159 mA in 0.44 um
-     - (862.625, 1254.96)-(862.885, 1254.96)
+     - 55.1%
+     - 0.146 mA in 0.44 um
+     - (860.03, 1708.56)-(860.345, 1708.56)
 
 .. list-table:: VSS, worst ten wires
    :header-rows: 1
@@ -317,54 +316,54 @@ fills four rows.
      - segment (um)
    * - 1
      - Metal1
-     - 95.6%
-     - 0.252 mA in 0.44 um
-     - (2072.99, 1198.26)-(2073.22, 1198.26)
+     - 85.8%
+     - 0.227 mA in 0.44 um
+     - (807.195, 502.74)-(807.535, 502.74)
    * - 2
-     - Metal1
-     - 68.0%
-     - 0.179 mA in 0.44 um
-     - (2063.87, 170.1)-(2064.11, 170.1)
+     - Metal5
+     - 65.2%
+     - 1.955 mA in 2.5 um
+     - (1510.08, 1929.27)-(1535.11, 1929.27)
    * - 3
      - Metal1
-     - 67.1%
-     - 0.177 mA in 0.44 um
-     - (2060.71, 1220.94)-(2060.99, 1220.94)
+     - 61.2%
+     - 0.162 mA in 0.44 um
+     - (957.39, 1251.18)-(957.93, 1251.18)
    * - 4
-     - Metal1
-     - 66.8%
-     - 0.176 mA in 0.44 um
-     - (1006.35, 1924.02)-(1006.61, 1924.02)
+     - Metal5
+     - 60.8%
+     - 1.823 mA in 2.5 um
+     - (1510.08, 54.39)-(1535.11, 54.39)
    * - 5
      - Metal5
-     - 66.4%
-     - 1.991 mA in 2.5 um
-     - (1510.08, 1929.27)-(1535.11, 1929.27)
+     - 58.9%
+     - 3.533 mA in 5 um
+     - (1510.08, 116.34)-(1515.39, 116.58)
    * - 6
      - Metal1
-     - 61.5%
-     - 0.162 mA in 0.44 um
-     - (2062.88, 1205.82)-(2063.22, 1205.82)
+     - 58.7%
+     - 0.155 mA in 0.44 um
+     - (1001.12, 1780.38)-(1001.61, 1780.38)
    * - 7
-     - Metal5
-     - 61.2%
-     - 1.837 mA in 2.5 um
-     - (1510.08, 54.39)-(1535.11, 54.39)
-   * - 8
-     - Metal5
-     - 59.3%
-     - 3.558 mA in 5 um
-     - (1510.08, 116.34)-(1515.39, 116.58)
-   * - 9
      - Metal1
-     - 57.3%
-     - 0.151 mA in 0.44 um
-     - (2064.76, 1236.06)-(2065.01, 1236.06)
+     - 56.5%
+     - 0.149 mA in 0.44 um
+     - (2070.03, 162.54)-(2070.41, 162.54)
+   * - 8
+     - Metal1
+     - 56.0%
+     - 0.148 mA in 0.44 um
+     - (906.51, 1258.74)-(907.05, 1258.74)
+   * - 9
+     - Metal5
+     - 55.4%
+     - 3.325 mA in 5 um
+     - (340.8, 19.33)-(345.645, 19.57)
    * - 10
      - Metal1
-     - 56.1%
-     - 0.148 mA in 0.44 um
-     - (992.71, 1243.62)-(992.99, 1243.62)
+     - 55.3%
+     - 0.146 mA in 0.44 um
+     - (2073.82, 812.7)-(2074.26, 812.7)
 
 .. list-table:: VDD, worst ten vias
    :header-rows: 1
@@ -376,52 +375,52 @@ fills four rows.
      - centre (um)
    * - 1
      - Via4
-     - 28.0%
-     - 0.067 mA, 2 cuts
-     - (846.96, 1927.8)
+     - 27.5%
+     - 0.066 mA, 2 cuts
+     - (1431.6, 22.68)
    * - 2
      - Via3
-     - 28.0%
-     - 0.067 mA, 2 cuts
-     - (846.96, 1927.8)
+     - 27.5%
+     - 0.066 mA, 2 cuts
+     - (1431.6, 22.68)
    * - 3
      - Via2
-     - 28.0%
-     - 0.067 mA, 2 cuts
-     - (846.96, 1927.8)
+     - 27.5%
+     - 0.066 mA, 2 cuts
+     - (1431.6, 22.68)
    * - 4
      - Via1
-     - 28.0%
-     - 0.067 mA, 2 cuts
-     - (846.96, 1927.8)
+     - 27.5%
+     - 0.066 mA, 2 cuts
+     - (1431.6, 22.68)
    * - 5
      - Via4
      - 27.3%
      - 0.066 mA, 2 cuts
-     - (1431.6, 1920.24)
+     - (1431.6, 1935.36)
    * - 6
      - Via3
      - 27.3%
      - 0.066 mA, 2 cuts
-     - (1431.6, 1920.24)
+     - (1431.6, 1935.36)
    * - 7
      - Via2
      - 27.3%
      - 0.066 mA, 2 cuts
-     - (1431.6, 1920.24)
+     - (1431.6, 1935.36)
    * - 8
      - Via1
      - 27.3%
      - 0.066 mA, 2 cuts
-     - (1431.6, 1920.24)
+     - (1431.6, 1935.36)
    * - 9
      - Via4
-     - 26.6%
+     - 26.7%
      - 0.064 mA, 2 cuts
      - (1431.6, 1912.68)
    * - 10
      - Via3
-     - 26.6%
+     - 26.7%
      - 0.064 mA, 2 cuts
      - (1431.6, 1912.68)
 
@@ -435,61 +434,62 @@ fills four rows.
      - centre (um)
    * - 1
      - Via4
-     - 32.1%
-     - 0.077 mA, 2 cuts
-     - (906.96, 1924.02)
+     - 31.8%
+     - 0.076 mA, 2 cuts
+     - (1491.6, 1931.58)
    * - 2
      - Via3
-     - 32.1%
-     - 0.077 mA, 2 cuts
-     - (906.96, 1924.02)
+     - 31.8%
+     - 0.076 mA, 2 cuts
+     - (1491.6, 1931.58)
    * - 3
      - Via2
-     - 32.1%
-     - 0.077 mA, 2 cuts
-     - (906.96, 1924.02)
+     - 31.8%
+     - 0.076 mA, 2 cuts
+     - (1491.6, 1931.58)
    * - 4
      - Via1
-     - 32.1%
-     - 0.077 mA, 2 cuts
-     - (906.96, 1924.02)
+     - 31.8%
+     - 0.076 mA, 2 cuts
+     - (1491.6, 1931.58)
    * - 5
      - Via4
-     - 29.9%
-     - 0.072 mA, 2 cuts
-     - (1491.6, 1924.02)
+     - 28.7%
+     - 0.069 mA, 2 cuts
+     - (1491.6, 18.9)
    * - 6
      - Via3
-     - 29.9%
-     - 0.072 mA, 2 cuts
-     - (1491.6, 1924.02)
+     - 28.7%
+     - 0.069 mA, 2 cuts
+     - (1491.6, 18.9)
    * - 7
      - Via2
-     - 29.9%
-     - 0.072 mA, 2 cuts
-     - (1491.6, 1924.02)
+     - 28.7%
+     - 0.069 mA, 2 cuts
+     - (1491.6, 18.9)
    * - 8
      - Via1
-     - 29.9%
-     - 0.072 mA, 2 cuts
-     - (1491.6, 1924.02)
+     - 28.7%
+     - 0.069 mA, 2 cuts
+     - (1491.6, 18.9)
    * - 9
      - Via4
-     - 29.0%
-     - 0.070 mA, 2 cuts
-     - (1491.6, 18.9)
+     - 28.6%
+     - 0.069 mA, 2 cuts
+     - (1491.6, 26.46)
    * - 10
      - Via3
-     - 29.0%
-     - 0.070 mA, 2 cuts
-     - (1491.6, 18.9)
+     - 28.6%
+     - 0.069 mA, 2 cuts
+     - (1491.6, 26.46)
 
-At the fast corner's currents (``POWER_IR_CORNER=fast``) the same VSS rail
-segments read 103.4% (four segments over, all beside the VSS trunk at
-(2073.0 to 2075.4, 1198.3)), and every other class stays under 77%. The
-fast corner is at -40 C, while the limit is derated for a 125 C junction,
-so the typical corner is the one judged here, but the VSS rail beside that
-trunk has no margin left.
+At the fast corner's currents (``POWER_IR_CORNER=fast``) the worst Metal1
+rail reads 90.2% on VSS and 87.1% on VDD, and Metal5 71.8%. The fast corner
+is at -40 C, while the limit is derated for a 125 C junction, so the
+typical corner is the one judged here. On the layout of 0ae6725 the fast
+corner's currents had read 103.4% on four VSS rail segments beside the
+trunk at x = 2076.24 um (run record "Peak workload power, drop and current
+density").
 
 Reports
 -------
@@ -498,12 +498,12 @@ Reports
 and the parasitics of its sign-off run, those of the normal build
 (``build/layout``, ``build/flow/results``, ``build/signoff/tarnow_pse``)
 unless ``POWER_DEF``, ``POWER_NETLIST`` and ``POWER_SPEF_DIR`` name a saved
-copy. It fails when a check fails. Each figure here comes from commit
-651e7e6, run with ``make power-reports`` on the saved copy of the
-signed-off layout (``final.def`` sha256 eed36338c408...) and the
-parasitics of that layout's whole sign-off run, and the fast-corner drop
-and current density from ``make power-ir power-em POWER_IR_CORNER=fast``
-on the same inputs.
+copy. It fails when a check fails. Each figure here comes from the build
+of release 1.0 (commit ceca43f): ``make signoff`` on a clean checkout,
+then ``make power-reports`` on the same build, and the fast-corner drop
+and current density from ``make power-ir POWER_IR_CORNER=fast`` and
+``check-em`` on its currents. The run record "Peak workload power, drop
+and current density" gives the same reports on the layout of 0ae6725.
 
 .. list-table::
    :header-rows: 1
@@ -539,8 +539,7 @@ on the same inputs.
        ``tests/cases/saif_missing_net`` and ``tests/cases/ir_over_limit``
        passes
 
-``POWER_IR_CORNER=fast`` runs the grid analysis at the fast corner, where
-``power-em`` fails on this layout.
+``POWER_IR_CORNER=fast`` runs the grid analysis at the fast corner.
 
 Not covered
 -----------
@@ -549,4 +548,4 @@ The sign-off command's own drop figure, from its own analysis at the
 workload's power, stays the signed-off one. The SRAM arrays' currents are
 not modelled inside the macros. The grid analysis runs at the typical
 corner by default, and the fast corner is run by hand. Dynamic drop is not
-analysed, and the reports have run on the saved layout only.
+analysed.
