@@ -88,9 +88,10 @@ send no curvature with the next one.
 Mutants and coverage
 --------------------
 
-In the whole sign-off run on the layout of 6c27b5d, the mutant check caught
-96.7% of the mutants over all modules and 90% of those in control logic,
-and coverage reached 98.4% of lines and 97.8% of branches. The survivors,
+In the whole sign-off run of release 1.0 (``make signoff`` on a clean clone
+of ceca43f), the mutant check caught 96.7% of the mutants over all modules
+and 90% of those in control logic, and coverage reached 98.6% of lines and
+98.1% of branches. The survivors,
 each of which gets a better test, are listed by the check.
 
 Three mutants survived that run and the ones before it. One of them is now
