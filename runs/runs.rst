@@ -255,3 +255,12 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - -
      - 0
      - 1.88
+   * - :doc:`016_clean_build`
+     - ceca43f (release 1.0)
+     - clean clone, ``make signoff``
+     - 0.66
+     - 0.00
+     - 0.067
+     - -
+     - 0
+     - 1.88
