@@ -97,7 +97,7 @@ stale_stamps = rm -f $(foreach stage,$(1),$(LAYOUT_DIR)/.$(stage)-*)
 # results of a stage and of every later one, which are removed before it runs
 flow_clean = cd $(FLOW_WORK) && rm -rf $(foreach folder,results logs reports,$(addprefix $(folder)/,$(1)))
 
-.PHONY: all synth counts floorplan place cts grt route gds picture signoff-early ci signoff clean
+.PHONY: all synth counts floorplan place cts grt route gds picture signoff-early ci signoff drc-deck clean
 
 all: signoff
 
@@ -209,6 +209,16 @@ signoff: gds
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1
 	$(MAKE) --no-print-directory checks EM_RUN=$(SIGNOFF_OUT) || status=1
 	exit $$status
+
+# the kit's whole DRC deck, extra rules included, on the same layout; its
+# extra rules run on one core for over an hour at this size
+DECK_CONFIG := signoff/$(TOP)_deck.toml
+DECK_OUT := $(BUILD)/signoff/$(TOP)-deck
+
+drc-deck: gds
+	signoff run $(DECK_CONFIG) --only drc -j $(THREADS) --out $(DECK_OUT)
+	python3 -c 'import json, sys; drc = json.load(open(sys.argv[1]))["checks"].get("drc", {}); \
+	  sys.exit(0 if drc.get("status") == "pass" else "drc-deck: the whole deck did not pass")' $(DECK_OUT)/report.json
 
 # continuous integration: every step runs, and the run fails if any failed
 CI_DIR := $(BUILD)/ci
