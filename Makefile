@@ -67,7 +67,7 @@ FLOW_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) --no-print-direc
 # the key of the stage before it, so a change redoes its own stage and the
 # later ones. A file of the flow folder not named here counts from the floorplan.
 FLOW_FOLDER := $(dir $(FLOW_CONFIG))
-PLACE_INPUTS := $(addprefix $(FLOW_FOLDER),scan_stitch.tcl)
+PLACE_INPUTS := $(addprefix $(FLOW_FOLDER),spare_cells.tcl spare_plan.tcl scan_stitch.tcl)
 CTS_INPUTS := $(addprefix $(FLOW_FOLDER),clock_tree.mk macro_clock_detach.tcl macro_clock.tcl clock_tree.tcl)
 GRT_INPUTS := $(addprefix $(FLOW_FOLDER),routing.mk global_route.tcl channel_mouths.tcl)
 ROUTE_INPUTS := $(addprefix $(FLOW_FOLDER),detail_route.mk fill.tcl reroute.tcl crossed_wires.tcl trunk_width.tcl) tools/route_repair.tcl
@@ -97,7 +97,7 @@ stale_stamps = rm -f $(foreach stage,$(1),$(LAYOUT_DIR)/.$(stage)-*)
 # results of a stage and of every later one, which are removed before it runs
 flow_clean = cd $(FLOW_WORK) && rm -rf $(foreach folder,results logs reports,$(addprefix $(folder)/,$(1)))
 
-.PHONY: all synth counts floorplan place cts grt route gds picture signoff-early ci signoff drc-deck clean
+.PHONY: all synth counts floorplan place cts grt route gds picture signoff-early ci signoff drc-deck spare-map clean
 
 all: signoff
 
@@ -194,6 +194,16 @@ PICTURE ?= doc/images/layout.png
 picture: gds
 	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/final.def RESOLUTION=2.5 PICTURE=$(PICTURE) \
 	  openroad -no_splash -exit scripts/layout_picture.tcl
+
+# map and picture of the spare groups of the routed layout
+STDCELL_LEF := $(KIT_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(KIT_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(KIT_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+spare-map: gds
+	python3 scripts/spare_map.py $(LAYOUT_DIR)/final.def --placed $(LAYOUT_DIR)/placed.def --lef $(STDCELL_LEF) \
+	  --map doc/spare_map.csv --source "the routed DEF of commit $$(git rev-parse --short HEAD)"
+	python3 scripts/spare_picture.py $(LAYOUT_DIR)/final.def doc/images/spares.png \
+	  $(addprefix --lef ,$(STDCELL_LEF) $(SRAM_LEFS))
 
 # sign-off
 EARLY_OUT := $(BUILD)/signoff/early

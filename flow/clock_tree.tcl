@@ -9,6 +9,13 @@ foreach column [dict keys $::macro_branches] {
   assign_ndr -ndr clock_trunk -net $column
 }
 
+# spare flops are sinks of the built tree and stay as they are
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 source $::env(PSE_FLOW_SDC)

@@ -48,6 +48,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/supply_taps.tcl
 export PLACE_DENSITY_LB_ADDON = 0.2
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # clock tree, routing and finishing

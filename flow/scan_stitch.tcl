@@ -113,7 +113,7 @@ proc data_loads {net} {
 set ::scan_domain [dict create]
 set domains [dict create]
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [clock_port [$inst findITerm CLK]]

@@ -134,7 +134,13 @@ def main():
         chained |= members
         plusargs += [f"+length{chain}={length}", f"+inverted{chain}={inverted}"]
 
-    missing = sorted(flops - chained)
+    # Spare flops stay off the chains with their scan inputs tied low, so that
+    # a metal-only fix can use one without breaking a chain.
+    spares = sorted(name for name in flops - chained if name.startswith("spare_"))
+    for name in spares:
+        print(f"note: {name} is a spare flop off the chains, its scan data and enable tied low")
+    missing = sorted(flops - chained - set(spares))
+    flops -= set(spares)
     if missing or plain:
         print(f"FAIL: {len(missing)} of {len(flops)} scan flops on no chain ({', '.join(missing[:3])}),"
               f" {len(plain)} flops or latches without scan ({', '.join(plain[:3])})")
