@@ -25,6 +25,7 @@ CHECKS_DB ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/, \
   6_final.odb 5_route.odb 5_3_fillcell.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb 3_place.odb)))
 CHECKS_NETLIST := $(CHECKS_DIR)/netlist.v
 CHECKS_DEF ?= build/layout/final.def
+CHECKS_PLACED_DEF ?= build/layout/placed.def
 
 # supply current density and the clock trunk
 EM_RUN ?= $(CHECKS_DIR)/signoff-ir
@@ -40,7 +41,8 @@ TRUNK_WIDTH_FACTOR := 2
 # line, so the summary never counts it as passed.
 checks_step = timeout $(CHECKS_TIMEOUT) $(2) > $(1) 2>&1 || echo "FAIL: ended with status $$?" >> $(1)
 
-CHECKS := check-xprop check-scan check-bist-netlist check-latency-netlist check-axi-resets check-em check-trunk
+CHECKS := check-xprop check-scan check-bist-netlist check-latency-netlist check-axi-resets check-em check-trunk \
+  check-spares
 
 .PHONY: checks checks-netlist checks-cases $(CHECKS)
 
@@ -134,6 +136,10 @@ check-trunk:
 	@python3 scripts/check_trunk.py --lef $(CHECKS_TECH_LEF) --def $(CHECKS_DEF) \
 	  --port $(TRUNK_PORT) --factor $(TRUNK_WIDTH_FACTOR)
 
+# spare groups of the routed DEF, whole and untouched since placement
+check-spares:
+	@python3 scripts/spare_map.py $(CHECKS_DEF) --placed $(CHECKS_PLACED_DEF) --lef $(CHECKS_KIT)/lef/sg13g2_stdcell.lef
+
 # the current density, trunk and route checks on their own cases, each of which
 # must give the verdict named in its file name
 checks-cases:
@@ -156,6 +162,14 @@ checks-cases:
 	  case $$case in *crossed.def) expected=1 ;; *) expected=0 ;; esac; \
 	  echo "$$case: $${found:-no answer} crossed nets, $$expected expected"; \
 	  [ "$$found" = $$expected ] || status=1; \
+	done; \
+	for case in tests/cases/spares/intact.def tests/cases/spares/moved.def tests/cases/spares/output_used.def; do \
+	  verdict=pass; \
+	  python3 scripts/spare_map.py $$case --placed tests/cases/spares/placed.def \
+	    --lef $(CHECKS_KIT)/lef/sg13g2_stdcell.lef > /dev/null || verdict=fail; \
+	  case $$case in *intact.def) expected=pass ;; *) expected=fail ;; esac; \
+	  echo "$$case: $$verdict, $$expected expected"; \
+	  [ $$verdict = $$expected ] || status=1; \
 	done; \
 	verdict=pass; \
 	python3 scripts/check_route.py --work tests/cases/route_violations > /dev/null || verdict=fail; \
