@@ -319,7 +319,11 @@ def main():
     if not placed:
         print("note: chains and the scan enable are judged on a placed layout only")
     else:
-        check_chains(check, design, masters, flops)
+        # spare flops stay off the chains, their scan data and enable tied low
+        spares = {name for name in flops if name.startswith("spare_")}
+        if spares:
+            print(f"note: {len(spares)} spare flops are off the chains by design")
+        check_chains(check, design, masters, flops - spares)
     print(f"{check.passed} passed, {check.failed} failed")
     return 1 if check.failed else 0
 
