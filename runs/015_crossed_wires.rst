@@ -40,10 +40,67 @@ point, routes those nets again, reads them once more, and stops the flow if
 one is left. It names no net. It took 2.5 s on the full block, found
 ``_007323_`` on the DEF of 497f8c6 and none on the layout of 0ae6725, and
 found none on runs A to C (``reroute: 0 nets``). ``make checks-cases`` runs
-the same query on two cases cut from those layouts: the net as routed on
-497f8c6 (one found) and as routed again on 0ae6725 (none found).
+the same query on cases cut from those layouts: the net as routed on
+497f8c6 (one found), as routed again on 0ae6725 (none found), and the net of
+the retry below (one found).
 
 What is not known is whether the extractor splits a net at other points
 with fewer ends. The search for the class rests on the one net that sign-off
 has found split, and the parasitics check of every whole sign-off remains
 the test for it.
+
+Retry with sign-off 1.6d
+------------------------
+
+The release layout has no such point, so one was made again in a copy of
+its DEF without a change to any drawn shape. Net ``_005867_`` has a Via1 at
+(1294.08, 791.70) um where three Metal2 segments already end: a 4.2 um drop
+to ``_141180_`` A2, a segment down to a Via2 and one to a Via1 on the right.
+A fourth segment, 0.48 um long, was added from below on the net's own wire,
+and the drop was listed first, as on 497f8c6. The GDS was kept. The query of
+``make checks-cases`` found this point and no other in the copy
+(``reroute: _005867_ has four wire ends and a via at Metal2 1294080
+791700``), and none in the release DEF.
+
+Sign-off 1.6d ran its parasitics check alone on both layouts, with
+``-D build`` pointing at each copy and ``-j 4``. The net is still split.
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 544 s
+           fail slow_1p08V_125C: 1 of 150538 loaded nets have no or partial parasitics (unrouted or open?): _005867_
+           fail typ_1p20V_25C: 1 of 150538 loaded nets have no or partial parasitics (unrouted or open?): _005867_
+           fail fast_1p32V_m40C: 1 of 150538 loaded nets have no or partial parasitics (unrouted or open?): _005867_
+
+In the slow corner's SPEF the load and its drop form a node of their own,
+with no path to the driver ``_125628_`` Y:
+
+.. code-block:: text
+
+   release                                  copy with the crossed point
+   1 *263984:Y *5464:10 42.1142             1 *263984:Y *5464:10 42.1142
+   2 *5464:10 *5464:14 21.5664              2 *5464:10 *5464:14 21.5664
+   3 *5464:14 *276018:B 20                  3 *5464:14 *5464:16 0.2992
+   4 *5464:14 *276020:A2 21.936             4 *5464:14 *276018:B 20
+   5 *5464:14 *276019:A2 20.5104            5 *5464:14 *276019:A2 20.5104
+                                            6 *276020:A2 *5464:36 21.936
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Points found by the query
+     - Parasitics, sign-off 1.6d
+   * - Release 1.0
+     - 0
+     - pass, 0 of 150538 nets partial at each corner
+   * - Release 1.0 with ``_005867_`` rewritten
+     - 1
+     - fail, ``_005867_`` partial at each corner
+
+The fault is still in the extractor of 1.6d, so the tool row and the
+reroute step stay. The net is kept as ``stub_crossed.def`` among the
+crossed-wire cases, where the query finds one net, and none when the added
+segment is taken away. Only the order of 497f8c6 was tried, with the drop
+listed first, and a true four-way cross was not built because the net has
+no metal for the fourth arm. DRC and LVS were not run on the copy.
