@@ -188,6 +188,13 @@ The project's own checks
      - the ``clk_core`` trunk at twice the layer's minimum width on every
        segment
      - ``tests/cases/trunk_min_width.def``
+   * - ``check-unloaded``
+     - every output of a cell in the routed DEF drives another pin, by the
+       kit's LEF pin directions. An open ``Q_N`` passes where the flop's
+       ``Q`` drives, and spare, fill, decap, tap and antenna cells are set
+       aside
+     - ``tests/cases/unloaded/open_outputs.def`` (five cells), the routed
+       DEF of 0ae6725 (seven cells)
 
 Not covered
 -----------

@@ -42,7 +42,7 @@ TRUNK_WIDTH_FACTOR := 2
 checks_step = timeout $(CHECKS_TIMEOUT) $(2) > $(1) 2>&1 || echo "FAIL: ended with status $$?" >> $(1)
 
 CHECKS := check-xprop check-scan check-bist-netlist check-latency-netlist check-axi-resets check-em check-trunk \
-  check-spares
+  check-spares check-unloaded
 
 .PHONY: checks checks-netlist checks-cases $(CHECKS)
 
@@ -140,8 +140,12 @@ check-trunk:
 check-spares:
 	@python3 scripts/spare_map.py $(CHECKS_DEF) --placed $(CHECKS_PLACED_DEF) --lef $(CHECKS_KIT)/lef/sg13g2_stdcell.lef
 
-# the current density, trunk and route checks on their own cases, each of which
-# must give the verdict named in its file name
+# every cell output in the routed DEF drives a pin, by the kit's LEF pin directions
+check-unloaded:
+	@python3 scripts/check_unloaded.py $(addprefix --lef ,$(CHECKS_LEFS)) --def $(CHECKS_DEF)
+
+# the current density, trunk, route, spare and unloaded-cell checks on their own cases,
+# each of which must give the verdict that its name or its loop expects
 checks-cases:
 	@status=0; \
 	for case in tests/cases/trunk_*.def; do \
@@ -175,4 +179,12 @@ checks-cases:
 	python3 scripts/check_route.py --work tests/cases/route_violations > /dev/null || verdict=fail; \
 	echo "tests/cases/route_violations: $$verdict, fail expected"; \
 	[ $$verdict = fail ] || status=1; \
+	for case in tests/cases/unloaded/*.def; do \
+	  verdict=pass; \
+	  found=$$(python3 scripts/check_unloaded.py $(addprefix --lef ,$(CHECKS_LEFS)) --def $$case | \
+	    sed -n 's/^\([0-9]*\) cells with an open output.*/\1/p') || verdict=fail; \
+	  case $$case in *open_outputs.def) expected=fail; cells=5 ;; *) expected=pass; cells=0 ;; esac; \
+	  echo "$$case: $$verdict with $${found:-no count of} open cells, $$expected with $$cells expected"; \
+	  [ $$verdict = $$expected ] && [ "$$found" = $$cells ] || status=1; \
+	done; \
 	exit $$status
