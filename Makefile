@@ -68,7 +68,8 @@ FLOW_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) --no-print-direc
 # later ones. A file of the flow folder not named here counts from the floorplan.
 FLOW_FOLDER := $(dir $(FLOW_CONFIG))
 PLACE_INPUTS := $(addprefix $(FLOW_FOLDER),spare_cells.tcl spare_plan.tcl scan_stitch.tcl)
-CTS_INPUTS := $(addprefix $(FLOW_FOLDER),clock_tree.mk macro_clock_detach.tcl macro_clock.tcl clock_tree.tcl)
+CTS_INPUTS := $(addprefix $(FLOW_FOLDER),clock_tree.mk macro_clock_detach.tcl macro_clock.tcl clock_tree.tcl \
+  unloaded_cells.tcl)
 GRT_INPUTS := $(addprefix $(FLOW_FOLDER),routing.mk global_route.tcl channel_mouths.tcl)
 ROUTE_INPUTS := $(addprefix $(FLOW_FOLDER),detail_route.mk fill.tcl reroute.tcl crossed_wires.tcl trunk_width.tcl) tools/route_repair.tcl
 FLOORPLAN_INPUTS := $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS), \

@@ -378,6 +378,15 @@ one and its scan output feeds only that second stage. Each scan port keeps
 a buffer of its own. Placement repair builds ``test_se`` into a tree of at
 most eight loads a net.
 
+Global placement buffers a flop's own output into its scan input like any
+other load, so the stitch leaves the repeaters that served only that pin,
+and at times a synthesized inverter behind them, driving nothing. The clock
+tree stage's repair takes some of them up again as drivers. At the end of
+that stage every cell whose outputs drive nothing is taken out, with the
+cells that fed only it, and the placement is legalized again. Registers,
+macros, spare cells and cells without logic always stay, and
+``check-unloaded`` holds the routed DEF to this.
+
 Checks
 ------
 

@@ -39,3 +39,5 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+source [file join [file dirname [info script]] unloaded_cells.tcl]
