@@ -19,14 +19,20 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
 # TopMetal1 trunks under the supply taps, which sit with VDD at
-# (2k+1) W/10 - 30 um and VSS at (2k+1) W/10 + 30 um. A trunk is 40 um wide,
-# twice its tap, and runs down to the die edge at both ends. Stripe offsets
-# give the centre of the first strap from the core's corner.
+# (2k+1) W/10 - 30 um and VSS at (2k+1) W/10 + 30 um. A trunk spans 40 um,
+# twice its tap, and runs down to the die edge at both ends. It is drawn as
+# two 18 um straps 4 um apart, because the kit's slit rule (Slt.c.TM1) wants
+# a slit in any TopMetal1 wider than 30 um. Stripe offsets give the centre
+# of the first strap from the core's corner.
 set period [expr {$die_width / 5}]
 set trunk_width 40.0
-add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_width -spacing [expr {60 - $trunk_width}] \
-  -pitch $period -offset [expr {$period / 2 - 30 - [um [$core xMin]]}] -starts_with POWER \
-  -extend_to_boundary
+set trunk_strap 18.0
+set trunk_slit [expr {$trunk_width - 2 * $trunk_strap}]
+foreach side {-1 1} {
+  add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_strap -spacing [expr {60 - $trunk_strap}] \
+    -pitch $period -offset [expr {$period / 2 - 30 - [um [$core xMin]] + $side * ($trunk_slit + $trunk_strap) / 2}] \
+    -starts_with POWER -extend_to_boundary
+}
 
 # Twelve pairs of finer TopMetal1 straps between neighbouring trunk pairs. With
 # six pairs of 10 um, the Metal1 rails beside the trunk east of the middle

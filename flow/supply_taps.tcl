@@ -23,12 +23,16 @@ foreach net_name {VDD VSS} shift {-30 30} type {POWER GROUND} {
   foreach pin [$bterm getBPins] {
     odb::dbBPin_destroy $pin
   }
+  set patches [odb::dbSWire_create $net ROUTED]
   for {set k 0} {$k < 5} {incr k} {
     set x [expr {$grid * round(((2 * $k + 1) * $width / 10.0 + $shift * $dbu) / $grid)}]
     foreach y0 [list [$die yMin] [expr {[$die yMax] - $depth}]] {
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $layer [expr {$x - $half}] $y0 [expr {$x + $half}] [expr {$y0 + $depth}]
       $pin setPlacementStatus FIRM
+
+      # a patch across the trunk's slit, so that metal covers the whole tap
+      odb::dbSBox_create $patches $layer [expr {$x - $half}] $y0 [expr {$x + $half}] [expr {$y0 + $depth}] STRIPE
     }
   }
 }
