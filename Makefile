@@ -76,12 +76,12 @@ FLOORPLAN_INPUTS := $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(R
   $(shell find $(FLOW_FOLDER) -type f 2>/dev/null)) tools/floorplan.tcl
 
 # run-time copies of the SRAM views for the flow, with the A_DOUT capacitance
-# limit in the library's unit and a tighter input edge limit at the slow
-# corner (flow/config.mk)
+# limit in the library's unit less a margin and a tighter input edge limit at
+# the slow corner (flow/config.mk)
 SRAM_LIB_DIR := $(BUILD)/libs
 SRAM_LIBS := $(foreach master,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
   $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(KIT_DIR)/lib/$(master)_$(corner).lib))
-SRAM_LIB_FIX := sed -e 's/max_capacitance  *: *"6.4e-14"/max_capacitance : "0.064"/' \
+SRAM_LIB_FIX := sed -e 's/max_capacitance  *: *"6.4e-14"/max_capacitance : "0.058"/' \
   -e 's/max_transition  *: *"0.5952"/max_transition : "0.45"/'
 
 floorplan_KEY := $(call content_key,$(FLOORPLAN_INPUTS),$(SYNTH_KEY) $(FLOW_MAKE) $(FLOW_HOME) $(LAYOUT_TOOL_VERSION) $(SRAM_LIB_FIX))

@@ -15,8 +15,11 @@ export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).le
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/gds/$(m).gds)
 # The SRAM views give A_DOUT a capacitance limit of 6.4e-14 in a library whose
 # unit is 1 pF, a limit that no load meets, so repair gave up on those pins and
-# left 380 fF on some. The flow reads run-time copies with 0.064 pF, the end of
-# the pin's own load table, which the project's Makefile writes. The copies
+# left 380 fF on some. The flow reads run-time copies with 0.058 pF, 10% under
+# the end of the pin's own load table (0.064 pF), which the project's Makefile
+# writes. Sign-off holds A_DOUT to 64 fF, and with the limit at 0.064 pF one
+# such pin ended at 65.3 fF there, because the flow extracts about 10% less
+# wire capacitance than sign-off's slow corner. The copies
 # also limit the SRAM inputs' edges to 0.45 ns at the slow corner, in place
 # of 0.5952 ns, because the fast view allows only 0.38 ns, which repair at the
 # slow corner does not see: two address inputs ended 1.3 ps over it.
