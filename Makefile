@@ -65,14 +65,16 @@ FLOW_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) --no-print-direc
 
 # Layout inputs by the first stage that reads them. The key of a stage holds
 # the key of the stage before it, so a change redoes its own stage and the
-# later ones. A file of the flow folder not named here counts from the floorplan.
+# later ones. A file of the flow folder not named here counts from the floorplan,
+# except the ECO scripts, which the flow never runs.
 FLOW_FOLDER := $(dir $(FLOW_CONFIG))
+ECO_INPUTS := $(addprefix $(FLOW_FOLDER),eco_trial.tcl)
 PLACE_INPUTS := $(addprefix $(FLOW_FOLDER),spare_cells.tcl spare_plan.tcl scan_stitch.tcl)
 CTS_INPUTS := $(addprefix $(FLOW_FOLDER),clock_tree.mk macro_clock_detach.tcl macro_clock.tcl clock_tree.tcl \
   unloaded_cells.tcl)
 GRT_INPUTS := $(addprefix $(FLOW_FOLDER),routing.mk global_route.tcl channel_mouths.tcl)
 ROUTE_INPUTS := $(addprefix $(FLOW_FOLDER),detail_route.mk fill.tcl reroute.tcl crossed_wires.tcl trunk_width.tcl) tools/route_repair.tcl
-FLOORPLAN_INPUTS := $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS), \
+FLOORPLAN_INPUTS := $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS) $(ECO_INPUTS), \
   $(shell find $(FLOW_FOLDER) -type f 2>/dev/null)) tools/floorplan.tcl
 
 # run-time copies of the SRAM views for the flow, with the A_DOUT capacitance
