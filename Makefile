@@ -224,15 +224,17 @@ signoff: gds
 	$(MAKE) --no-print-directory checks EM_RUN=$(SIGNOFF_OUT) || status=1
 	exit $$status
 
-# the kit's whole DRC deck, extra rules included, on the same layout; its
-# extra rules run on one core for over an hour at this size
+# The kit's whole DRC deck, extra and density rules included, on the same
+# layout; it takes about an hour at this size. The density rules that only
+# the chip's metal fill can meet are listed in signoff/chip_fill_rules, and
+# markers of those rules alone are accepted.
 DECK_CONFIG := signoff/$(TOP)_deck.toml
 DECK_OUT := $(BUILD)/signoff/$(TOP)-deck
+DECK_FILL_RULES := signoff/chip_fill_rules
 
 drc-deck: gds
-	signoff run $(DECK_CONFIG) --only drc -j $(THREADS) --out $(DECK_OUT)
-	python3 -c 'import json, sys; drc = json.load(open(sys.argv[1]))["checks"].get("drc", {}); \
-	  sys.exit(0 if drc.get("status") == "pass" else "drc-deck: the whole deck did not pass")' $(DECK_OUT)/report.json
+	signoff run $(DECK_CONFIG) --only drc -j $(THREADS) --out $(DECK_OUT) || true
+	python3 scripts/deck_verdict.py $(DECK_OUT)/report.json $(DECK_FILL_RULES)
 
 # continuous integration: every step runs, and the run fails if any failed
 CI_DIR := $(BUILD)/ci
