@@ -45,7 +45,7 @@ Router session of the pass variant:
    eco: wires of 1 nets removed: spare_g20_low0
    build/eco/pass: 0, router violations, edit and stream in 31 s
    [INFO DRT-0199]   Number of violations = 0.
-   [INFO LPN-0001] detailed_route: wall 3.20 s, cpu 11.28 s, peak 1398 MB
+   [INFO LPN-0001] detailed_route: wall 3.43 s, cpu 12.05 s, peak 1366 MB
    reroute: 0 nets with four wire ends and a via at one point
    trunk width: 0 tapered segments of clk_core put on rule clock_trunk
    [INFO ANT-0002] Found 0 net violations.
@@ -92,10 +92,8 @@ Frozen check, ``signoff run signoff/tarnow_pse_eco.toml -D build=build/eco/pass
      - 31 s
      - 32 s
 
-The router session lines above are from the first run of the trial, on the
-layout of 4d9129d, where detailed routing took 3.2 s. On release 1.1 the
-edit and stream took 31 and 32 s, and each frozen run about 185 s, on 4
-threads. With
+The incremental detailed route took 3.4 s, the edit and GDS stream 31 and
+32 s, and each frozen run about 185 s, on 4 threads. With
 ``ECO_MOVED_CELL`` left empty, both variants passed the frozen check and
 ``make eco-trial`` failed, as it must.
 
