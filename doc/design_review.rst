@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, in
 three passes (ordinary operation; limits, errors and mode changes; budgets),
-and once more later by reading the plan and the requirements. Each row
+and once more later by reading the plan and the requirements. Rows T1 to T3
+are gaps of release 1.0 against what a production block carries, closed in
+release 1.1. Each row
 below is a fault shown with a worked case, the change made, and the test or
 run that covers it. A test named ``test=NAME`` is a run of the top-level
 testbench.
@@ -137,3 +139,30 @@ testbench.
      - SLVERR for configuration from BIST entry until the functional ports
        are back; BIST entry clears RUN; tables must be reloaded.
      - ``test=mbist``.
+   * - T1
+     - Release 1.0 had no spare cells, so a functional fix after tape-out
+       needed new base layers.
+     - medium
+     - 53 fixed spare groups of flops, gates, inverters, a buffer and tie
+       cells, placed before global placement on a grid that is denser near
+       the control logic and kept out of every repair.
+     - ``make check-spares``; ``make eco-trial`` (a metal-only edit on a
+       copy of the routed database passes the frozen check with
+       ``base_layers`` and fails it once a cell moves).
+   * - T2
+     - The whole sign-off leaves out the kit's extra DRC rules, and release
+       1.0 broke one of them: the ten 40 um TopMetal1 trunks need a slit
+       (Slt.c.TM1).
+     - medium
+     - Each trunk is two 18 um straps with a 4 um slit and a patch under
+       each supply tap.
+     - ``make drc-deck`` (main, extra and density rules); the density rules
+       that need the chip's metal fill are listed in
+       ``signoff/chip_fill_rules``.
+   * - T3
+     - The layout of the hand-off views held seven cells that drive nothing,
+       repeaters of the scan flops' own scan input that the stitch leaves.
+     - low
+     - A stage at the end of the clock tree step takes out every such cell
+       and what fed only it, and legalizes again.
+     - ``make check-unloaded``, with a failing case in ``make checks-cases``.
