@@ -72,12 +72,15 @@ $(VIEWS_DB) $(VIEWS_DEF) $(VIEWS_GDS_IN):
 	@echo "no routed layout at $@: build it with make gds, or give VIEWS_RESULTS"
 	exit 1
 
-# run-time copies of the SRAM views with the flow's fix
+# Run-time copies of the SRAM views with the A_DOUT limit in the library's
+# unit. The views keep sign-off's 64 fF, not the flow's margin under it.
+VIEWS_SRAM_LIB_FIX = $(subst "0.058","0.064",$(SRAM_LIB_FIX))
+
 $(VIEWS_DIR)/libs/.done:
 	mkdir -p $(@D)
 	for sram in $(VIEWS_SRAMS); do
 	  for corner in $(foreach corner,$(VIEWS_CORNERS),$(call views_sram_corner,$(corner))); do
-	    $(SRAM_LIB_FIX) $(VIEWS_KIT)/lib/$${sram}_$$corner.lib > $(@D)/$${sram}_$$corner.lib
+	    $(VIEWS_SRAM_LIB_FIX) $(VIEWS_KIT)/lib/$${sram}_$$corner.lib > $(@D)/$${sram}_$$corner.lib
 	    grep -q 'max_capacitance : "0.064"' $(@D)/$${sram}_$$corner.lib
 	  done
 	done
