@@ -195,6 +195,20 @@ The project's own checks
        aside
      - ``tests/cases/unloaded/open_outputs.def`` (five cells), the routed
        DEF of 0ae6725 (seven cells)
+   * - ``check-spares``
+     - every spare group holds the same 25 cells, fixed, with the cell,
+       place and orientation of the placed layout, outputs open and inputs
+       only on the group's tie nets (a flop's clock on a clock net)
+     - ``tests/cases/spares/moved.def`` (one spare moved by a site),
+       ``output_used.def`` (a spare output on a new net)
+   * - ``make drc-deck``
+     - the kit's whole DRC deck passes but the density rules listed in
+       ``signoff/chip_fill_rules``
+     - the deck's report on release 1.0 (Slt.c.TM1), and a missing report
+   * - ``make eco-trial``
+     - a metal-only edit of spare cells passes the frozen check with
+       ``base_layers``
+     - the same edit with one cell moved by a site must fail it
 
 Not covered
 -----------
