@@ -264,3 +264,39 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - -
      - 0
      - 1.88
+   * - :doc:`022_unloaded_cells`
+     - 7e85c3e
+     - GDS, flow timing
+     - 0.11
+     - 0.00
+     - 0.067
+     - 20
+     - 0
+     - 1.92
+   * - :doc:`023_eco_trial`
+     - 6820b15
+     - metal-only edit of the routed database
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 1.92
+   * - :doc:`024_whole_deck`
+     - 6618e47
+     - whole DRC deck
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.92
+   * - :doc:`025_clean_build_1_1`
+     - 6618e47 (release 1.1)
+     - clean clone, ``make signoff``
+     - 0.50
+     - 0.00
+     - 0.068
+     - -
+     - 0
+     - 1.92
