@@ -11,48 +11,71 @@ the sensor.
 
 <img src="doc/images/layout.png" alt="routed layout" width="480">
 
-The picture is the routed layout of release 1.0, commit ceca43f (`make
-picture`), with the supply grid hidden: sample banks at the top of both
-macro columns, then the table copies, and the two gradient banks in the
+The picture is the routed layout of release 1.1 (`make picture`; the
+DEF of 6618e47), with the supply grid hidden: sample banks at the top of
+both macro columns, then the table copies, and the two gradient banks in the
 south of the datapath.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit ceca43f. `make signoff` on a clean clone of that
-commit rebuilt the layout from the RTL and gave `SIGNOFF PASS` (29 checks
-passed, `record` among them, and 5 not applicable, `lock` because a clone
-has no lock folder beside it), and the project's own checks gave 7 passed,
-0 failed (run record "Clean build of release 1.0"). On the same build,
-`signoff run signoff/tarnow_pse.toml --release` gave `SIGNOFF PASS` (29
-passed, the same 5 not applicable).
-`make views views-check` built and read back every hand-off view
-(5 passed, 0 failed), and `make power-reports` passed. Later commits change only
-documents, the testbench's BIST run (one more STATUS check) and make
-targets outside the flow; they do not change the layout.
+| release | commit | what it adds |
+|---|---|---|
+| 1.0 | ceca43f | the signed-off block, hand-off views and power reports |
+| 1.1 | 6618e47 | spare cells for metal-only fixes, the kit's whole DRC deck, no cell that drives nothing |
+
+Release 1.1 is commit 6618e47. `make signoff` on a clean clone of that
+commit rebuilt the layout from the RTL in 46 minutes and gave `SIGNOFF
+PASS` (29 checks passed, `record` among them, and 5 not applicable, `lock`
+because a clone has no lock folder beside it). The project's own checks
+gave 8 passed and 1 failed: `check-em` reads 101.6% on one SRAM strap,
+which stays open (below). On the same build, `signoff run
+signoff/tarnow_pse.toml --release` gave `SIGNOFF PASS` (29 passed, the same
+5 not applicable), `make views views-check` built and read back every
+hand-off view (5 passed, 0 failed, with the views make include of 40d8609,
+which keeps sign-off's SRAM output limit in the views), and `make
+power-reports` passed. `make drc-deck` ran the kit's whole deck on a second
+clean clone (4921500) whose routed DEF is byte for byte the same, and
+passed with nine density rules left to the chip's metal fill (run records
+"Clean build of release 1.1" and "The kit's whole DRC deck").
+
+Release 1.0 (ceca43f) stays buildable at its commit: `make signoff` on a
+clean clone of it gave `SIGNOFF PASS` and 7 of 7 own checks (run record
+"Clean build of release 1.0").
+
+The layout carries 53 groups of spare cells (two reset scan flops on the
+`clk_core` tree, NAND2, NOR2, AOI, OAI, MUX2, XOR, inverters, a buffer and
+their own tie cells), fixed before global placement on a grid that is
+denser near the control logic, with their map in `doc/spare_map.csv`
+(floorplan chapter, "Spare cells"). `make eco-trial` shows a metal-only edit
+of them passing sign-off's frozen check with `base_layers` (run record
+"Metal-only ECO trial on the spare cells").
 
 ## Targets and results
 
-Figures of release 1.0 from the whole sign-off run of `make signoff` on a
-clean clone of ceca43f, the project's own checks of the same run, and
-`make power-reports` on the same build.
+Figures of release 1.1 from the whole sign-off run of `make signoff` on a
+clean clone of 6618e47, the project's own checks of the same run, and the
+runs named in the last column on the same build.
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 3% uncertainty | 7.843 ns (127.5 MHz) | setup slack +0.660 ns, every mode | sign-off |
-| hold, slow and fast corners, every mode | slack at least 0 (+20 ps aimed) | +0.067 ns (fast), +0.222 ns (slow) | sign-off |
+| core clock at the slow corner, 5% OCV, 3% uncertainty | 7.843 ns (127.5 MHz) | setup slack +0.496 ns (`func`, `mbist`), +5.30 ns (`shift`) | sign-off |
+| hold, slow and fast corners, every mode | slack at least 0 (+20 ps aimed) | +0.068 ns (fast), +0.143 ns (typical), +0.248 ns (slow) | sign-off |
 | throughput, sustained workload | 1 pixel a cycle | 1.00 | testbench in sign-off |
 | normal and albedo after the bank read | within 36 core cycles | 34 cycles, RTL and routed netlist | testbench, `check-latency-netlist` |
 | pass-through latency | exactly 2 fabric cycles | 2, RTL and routed netlist | testbench, `check-latency-netlist` |
-| cell count | about 115,000 | 124,491 synthesized (121,922 without buffers and ties), 144,216 placed | sign-off |
-| outline | 3:2 at 62% utilization | 2923.2 x 1948.8 um, die_area_um2 5,696,732 | sign-off `goals` |
-| static IR drop | 1.2% at the workload's power (the block's share of 2% at 1.25 times peak) | 0.61% VDD, 0.60% VSS | sign-off |
-| static IR drop at 1.25 times peak, own grid analysis | 1.5% | 0.77% VDD, 0.75% VSS (typical); 0.76%, 0.74% (fast) | `power-ir` |
-| supply wires and vias at 1.25 times peak current | 60% of the LEF's DC limit | 84.4% at worst (VSS Metal1) on sign-off's currents; 85.8% on the own analysis | `check-em`, `power-em` |
-| clk_core trunk, pin to first buffer tier | twice minimum width | 0.4 um on all 32 segments | `check-trunk` |
+| cell count | about 115,000 | 124,491 synthesized (121,922 without buffers and ties), 144,671 placed with 1,325 spare cells | sign-off |
+| outline | 3:2 at 62% utilization | 2923.2 x 1948.8 um, die_area_um2 5,696,732; 62.1% placed with the spares, 61.5% without | sign-off `goals`, floorplan check |
+| static IR drop | 1.2% at the workload's power (the block's share of 2% at 1.25 times peak) | 0.62% VDD, 0.58% VSS | sign-off |
+| static IR drop at 1.25 times peak, own grid analysis | 1.5% | 0.77% VDD, 0.73% VSS (typical) | `power-ir` |
+| supply wires and vias at 1.25 times peak current | 60% of the LEF's DC limit | 101.6% at worst (VDD Metal5, an SRAM strap beside the first trunk), a listed miss, on sign-off's currents; 98.3% on the own analysis | `check-em`, `power-em` |
+| clk_core trunk, pin to first buffer tier | twice minimum width | 0.4 um on all 17 segments | `check-trunk` |
 | DRC (kit's main rules), LVS, antennas | clean | clean | sign-off |
+| DRC, the kit's whole deck (main, extra and density rules) | clean, or a rule that needs the chip listed | every main and extra rule clean; nine density rules need the chip's metal fill (below) | `drc-deck` |
 | memory BIST on the routed netlist | all 22 macros pass | pass, and two injected stuck bits found | `check-bist-netlist` |
-| scan | every flop on a chain | 16 chains, 8,641 flops, shifted on the netlist | `check-scan` |
-| power, peak workload | none | 244 mW typical (sign-off); 199.5, 241.2 and 300.1 mW at slow, typical and fast | sign-off, `power-reports` |
+| scan | every flop on a chain, spare flops aside | 16 chains, 8,641 flops, shifted on the netlist; 106 spare flops off the chains | `check-scan` |
+| spare cells | fixed, whole, untouched by repair | 53 groups, 18,367 um2 (0.97% of the other cells); largest distance to a group 392 um | `check-spares` |
+| cells that drive nothing | none but spares | none | `check-unloaded` |
+| power, peak workload | none | 250 mW typical (sign-off); 204.2, 247.4 and 307.7 mW at slow, typical and fast | sign-off, `power-reports` |
 
 The block is one level, so no flat timing across a hierarchy applies: every
 check times the whole block as it is.
@@ -61,58 +84,86 @@ check times the whole block as it is.
 
 The RTL is frozen at 71c8d7a and has not changed since. The 3:2 outline that
 62% utilization gives, in the steps of the floorplan chapter, is 2923.2 x
-1948.8 um, die_area_um2 = 5,696,732, which the locked limits now hold as a
-goal. The placed standard-cell area is 1.877 mm2 in release 1.0.
+1948.8 um, die_area_um2 = 5,696,732, which the locked limits hold as a
+goal. The routed standard-cell area is 1.922 mm2 in release 1.1, spare cells
+included.
 
 ## What is closed and what is open
 
-Closed in release 1.0:
+Closed in release 1.1:
 
-- The whole sign-off passes on a clean build, `record` included, and every
-  own check passes.
-- The clk_core trunk is twice the minimum width from the pin to the first
-  buffer tier. The router still narrows the wire at its pins, and a step
-  after routing writes those segments again on the trunk rule, with room
-  kept for them at the pin and at the buffers (run record "Clock trunk at
-  twice the minimum width").
-- Hold has at least +67 ps in every mode and corner. The flow now extracts
-  with the technology LEF's cut resistances, as sign-off does, and repairs
-  hold into the SRAMs with 0.1 ns more margin (run record "Hold margin into
-  the SRAMs").
-- No flow step names a synthesized net or instance. The nets whose wire
-  sign-off's extractor splits are found by their geometry and routed again
-  (run record "Wires that sign-off's extraction splits").
-- The hand-off views, the power, drop and current-density reports at the
-  peak workload's activity, the integration notes and the interface
-  document with every point where two requests meet.
+- The whole sign-off passes on a clean build, `record` included. Eight of
+  the nine own checks pass; `check-em` is open (below).
+- Spare cells for a metal-only fix, with the mix, the grid, the clocking of
+  the spare flops and the reach of a fix wire against the setup margin in
+  the floorplan chapter, and a scripted metal-only trial that the frozen
+  check passes, and fails once a cell moves.
+- The kit's whole DRC deck. The extra rules found the ten 40 um TopMetal1
+  supply trunks of release 1.0 too wide without a slit (Slt.c.TM1), and
+  each is now two 18 um straps with a 4 um slit. The density rules that only
+  the chip's metal fill can meet are listed below (run record "The kit's
+  whole DRC deck").
+- No cell but a spare drives nothing. Such cells were repeaters of the scan
+  flops' own scan input, left by the stitch, and a stage at the end of the
+  clock tree step now takes them out (run record "Cells that drive
+  nothing"). The seven named in release 1.0's notes were in the layout of
+  0ae6725, from which the hand-off views were first built, and not in the
+  release 1.0 layout, which had none.
+
+Rules of the kit's deck that the block cannot meet without its chip, each
+listed in `signoff/chip_fill_rules` with its reason, from `make drc-deck` on
+the release 1.1 build:
+
+| rule | markers | requirement | reason |
+|---|---|---|---|
+| M2.j, M3.j, M4.j, M5.j | 1 each | global density of Metal2 to Metal5 at least 35% | metal fill, which the chip adds over the whole die |
+| M2Fil.h | 16 | Metal2 and its fill over 25% of every 800 x 800 um window | chip-level metal fill |
+| M3Fil.h | 8 | the same for Metal3 | chip-level metal fill |
+| M4Fil.h | 7 | the same for Metal4 | chip-level metal fill |
+| M5Fil.h | 22 | the same for Metal5 | chip-level metal fill |
+| TM2.c | 1 | global TopMetal2 density at least 25% | the block draws nothing on TopMetal2, which is the chip's |
+
+Metal1, TopMetal1, Activ and GatPoly pass their density rules without fill.
 
 Open, each listed in `signoff/pending`:
 
+- `check_em_sram_strap`: at 1.25 times sign-off's grid currents, two 5 um
+  Metal5 segments of the SRAM strap of `g_copy2.u_table2_1`, beside the
+  west edge of the first VDD trunk near the south supply tap, carry 101.6%
+  and 100.8% of 60% of the LEF's DC limit. The slit that Slt.c.TM1 asks
+  for splits the trunk's TopVia1 array over that strap, and the SRAM's
+  Metal4 supply pin under the slit now draws its current along the strap.
+  Release 1.0, with a 40 um trunk, read at most 64.6% on Metal5. The
+  project's own grid analysis reads 97.9% there, and the whole sign-off
+  passes (run record "Clean build of release 1.1").
+
 - `parasitics_cross_point` (tool): sign-off's extractor splits a routed net
   where four wire ends of one layer and a via meet at one point, although
-  the router, DRC and LVS find the net whole. The flow routes such nets
-  again and stops if one is left, so the sign-off run passes. Whether the
-  extractor splits nets at other points is not known.
+  the router, DRC and LVS find the net whole. Sign-off 1.6d still does so on
+  a copy of the release 1.0 layout with one such point. The flow routes
+  such nets again and stops if one is left, so the sign-off run passes.
+  Whether the extractor splits nets at other points is not known.
 
 Weaknesses found and not mended:
 
-- In release 1.0 three mutants survive the mutant check, which still
-  passes (96.7% caught, 90% in control logic). A later commit adds a
-  STATUS read at T1 of a BIST entry that catches the third (the surface
-  unit's early bank read during a flush). The other two (a table copy's
-  read enable and the configuration table read enable held high) change
+- Two mutants survive the mutant check, which still passes: a table copy's
+  read enable and the configuration table read enable held high change
   only an SRAM output register that is loaded again before any use, so no
   test at the ports can see them ("Mutants and coverage" in the
   verification chapter).
-- Seven cells in the layout drive nothing, left by timing repair (run
-  record "Hand-off views").
-- At the fast corner's currents (-40 C) the worst Metal1 rail reads 90.2%
-  of the derated limit. The limit is derated for 125 C, so the typical
-  corner is the one judged.
+- A fix that uses spare cells near the farthest standard cells (392 um
+  from a group) adds up to about 0.65 ns to a path, more than the block's
+  worst setup slack of +0.50 ns, so such a fix needs a path with that much
+  slack. Slack by control unit was not measured. `check-spares` fails on a
+  layout that uses a spare, so a fix's own checks must exempt the groups it
+  uses.
+- At the fast corner's currents (-40 C) the worst Metal1 rail read 90.2% of
+  the derated limit in release 1.0. The limit is derated for 125 C, so the
+  typical corner is the one judged.
 - The SRAM power and the drop near the macro columns rest on the macros'
   Liberty energies and LEF abstracts, and are estimates.
 - The whole sign-off leaves out the kit's extra DRC rules, as a release of
-  this size does (`[decks] extra_rules = false`).
+  this size does (`[decks] extra_rules = false`); `make drc-deck` runs them.
 
 ## Hand-off views
 
@@ -151,8 +202,10 @@ the floorplan check and the failing cases of the project's own checks.
 `make signoff` rebuilds everything from a clean checkout to the GDS, then
 runs the whole sign-off and the project's own checks (`make checks`) on it.
 `make views` and `make power-reports` then build the hand-off views and the
-power reports from the same build. `make picture` draws the layout
-picture. `build/` is the build folder, and
+power reports from the same build. `make drc-deck` runs the kit's whole DRC
+deck on it (about an hour), `make eco-trial` the metal-only trial on copies
+of its routed database, and `make spare-map` writes the spare-cell map and
+its picture. `make picture` draws the layout picture. `build/` is the build folder, and
 results never go into the repository. A saved layout can be judged with
 `signoff run signoff/tarnow_pse.toml -D build=FOLDER`, where FOLDER holds its
 `synth/` and `layout/` folders.
