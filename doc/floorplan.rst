@@ -255,7 +255,8 @@ VSS! are joined to them. Its limits are in :doc:`power`.
        on the north and south die edges
    * - trunks
      - TopMetal1
-     - 40 um
+     - 40 um, as two 18 um straps with a 4 um slit (rule Slt.c.TM1), and a
+       20 x 20 um patch across the slit under each tap
      - centred on the taps, full height, to the die edge
    * - finer straps
      - TopMetal1
