@@ -9,6 +9,15 @@ set grid [[ord::get_db_tech] getManufacturingGrid]
 # deep, over the trunk ends. They are the block's only supply pins.
 set half [expr {10 * $dbu}]
 set depth [expr {20 * $dbu}]
+
+# A TopMetal1 patch spans the whole trunk, slit included, 29 um in from the
+# die edge, so that a tap feeds both straps and the TopVia1 arrays of an
+# SRAM strap near the edge as one plate. With a patch under the tap alone,
+# the grid analysis drew a tap's current through the SRAM's Metal5 strap
+# beside the trunk. The slit rule (Slt.c.TM1) allows solid TopMetal1 up to
+# 30 um wide in one direction.
+set patch_half [expr {20 * $dbu}]
+set patch_depth [expr {29 * $dbu}]
 foreach net_name {VDD VSS} shift {-30 30} type {POWER GROUND} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -31,8 +40,13 @@ foreach net_name {VDD VSS} shift {-30 30} type {POWER GROUND} {
       odb::dbBox_create $pin $layer [expr {$x - $half}] $y0 [expr {$x + $half}] [expr {$y0 + $depth}]
       $pin setPlacementStatus FIRM
 
-      # a patch across the trunk's slit, so that metal covers the whole tap
-      odb::dbSBox_create $patches $layer [expr {$x - $half}] $y0 [expr {$x + $half}] [expr {$y0 + $depth}] STRIPE
+      # the patch across the trunk and its slit
+      if {$y0 == [$die yMin]} {
+        set p0 $y0
+      } else {
+        set p0 [expr {[$die yMax] - $patch_depth}]
+      }
+      odb::dbSBox_create $patches $layer [expr {$x - $patch_half}] $p0 [expr {$x + $patch_half}] [expr {$p0 + $patch_depth}] STRIPE
     }
   }
 }
