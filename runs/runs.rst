@@ -300,3 +300,12 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - -
      - 0
      - 1.92
+   * - :doc:`026_tap_patch`
+     - 5017ecc
+     - whole sign-off
+     - 0.39
+     - 0.00
+     - 0.068
+     - -
+     - 0
+     - 1.93
