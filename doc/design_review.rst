@@ -154,8 +154,8 @@ testbench.
        1.0 broke one of them: the ten 40 um TopMetal1 trunks need a slit
        (Slt.c.TM1).
      - medium
-     - Each trunk is two 18 um straps with a 4 um slit and a patch under
-       each supply tap.
+     - Each trunk is two 18 um straps with a 4 um slit, and a solid patch
+       29 um deep at each end, under 30 um, joins them over the supply tap.
      - ``make drc-deck`` (main, extra and density rules); the density rules
        that need the chip's metal fill are listed in
        ``signoff/chip_fill_rules``.

@@ -256,7 +256,8 @@ VSS! are joined to them. Its limits are in :doc:`power`.
    * - trunks
      - TopMetal1
      - 40 um, as two 18 um straps with a 4 um slit (rule Slt.c.TM1), and a
-       20 x 20 um patch across the slit under each tap
+       solid 40 x 29 um patch at each end, over the tap and the via arrays
+       of an SRAM strap beside the die edge
      - centred on the taps, full height, to the die edge
    * - finer straps
      - TopMetal1
@@ -483,24 +484,26 @@ on a net or input off its group's tie nets.
      - 61.5%
      - 62.1%
    * - standard-cell area, routed layout
-     - 1.9027 mm2
-     - 1.9211 mm2
+     - 1.9089 mm2
+     - 1.9273 mm2
    * - utilization, routed layout
-     - 64.1%
-     - 64.7%
+     - 64.3%
+     - 64.9%
 
 Half the standard cells lie within 114 um of a group (Manhattan distance to
-the group's box), 99% within 257 um, and the farthest, in the channel
+the group's box), 99% within 256 um, and the farthest, in the channel
 between the gradient banks, 392 um away. A fix there adds at most two wires
 of that length, one into the spare cell and one out of it. At the flow's
 wire values (0.173 fF and 2.07 ohm per um) such a wire is 68 fF and 0.8
 kohm, which a size-1 NAND drives in about 0.31 ns at the slow corner and
 the group's ``sg13g2_buf_4`` in about 0.23 ns. The farthest case therefore
-costs about 0.55 to 0.65 ns, and one within 257 um about 0.4 ns. The
-block's worst setup slack at sign-off is +0.50 ns in every mode (release
-1.1), so a fix within 257 um of a group meets timing on any path, and one
-near the farthest cells needs a path with at least 0.65 ns of slack. Slack
-by control unit was not measured.
+costs about 0.55 to 0.65 ns, and one within 256 um about 0.4 ns. The
+block's worst setup slack at sign-off is +0.394 ns (release 1.1, ``func``
+and ``mbist``), from a register-file table word to the data inputs of
+``g_copy2.u_table2_0`` and ``g_copy2.u_table2_1`` in the south-west corner,
+and at least +0.544 ns at every other endpoint. A fix within 256 um of a
+group therefore meets timing at any endpoint but those two, and one near
+the farthest cells needs a path with at least 0.65 ns of slack. Slack by control unit was not measured.
 
 Checks
 ------
