@@ -106,6 +106,26 @@ Metal3, and Metal1 only where a Via1's enclosure meets a pin. Metal4 and the
 layers above are unchanged. The moved variant also routes
 ``spare_g40_low5`` again on the same layers.
 
+On the layout with the full-width tap patches
+---------------------------------------------
+
+``make eco-trial`` ran again on a clean clone of 5017ecc, whose routed
+database is that of release 1.1 (0ab18c3), in 8 minutes. The pass variant
+routed with no violation and passed the frozen check, and the moved variant
+failed it on the moved cell alone:
+
+.. code-block:: text
+
+   build/eco/pass: 0, router violations, edit and stream in 30 s
+   build/eco/moved: 1, router violations, edit and stream in 30 s
+   PASS  frozen       1 of 1 items passed, 181 s
+   FAIL  frozen       0 of 1 items passed, 225 s
+           fail base_layers: 2 changes: spare_g40_buf0 (sg13g2_buf_4 gone from 1661.76 1459.08 MX), spare_g40_buf0 (sg13g2_buf_4 new at 1662.24 1459.08 MX)
+
+The moved variant now leaves one router violation, which the first run did
+not. It was not located. That variant only has to fail the frozen check,
+and the pass variant, which stands for a fix, has none.
+
 Not checked
 -----------
 

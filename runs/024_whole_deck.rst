@@ -55,6 +55,24 @@ Slt.c.TM1 among them, and nine density rules failed, all of them listed in
 The same result came from the layout of 7e85c3e in 57 minutes at ``-j 4``
 before the clean builds.
 
+After the tap patches
+---------------------
+
+The TopMetal1 patch at each tap now spans the whole trunk and 29 um in from
+the die edge (:doc:`026_tap_patch`), which is under the 30 um of Slt.c.TM1
+in one direction. ``make drc-deck`` ran on a clean clone of 5017ecc, whose
+routed DEF is byte for byte that of release 1.1 (0ab18c3, sha256
+065cc50bc611e239), in 67 minutes at ``-j 8``, beside the whole sign-off of
+the same layout. Every main and extra rule passed, Slt.c.TM1 among them, and
+the same nine density rules failed, M5Fil.h on 21 windows and the rest with
+the counts above:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 12 items passed, 3762 s
+   chip fill: rule/M5Fil.h: 21 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at ...
+   drc-deck: 3 passed, 9 left to the chip's fill, 0 failed
+
 Rules that need the chip
 ------------------------
 
