@@ -98,6 +98,10 @@ with no path to the driver ``_125628_`` Y:
      - 1
      - fail, ``_005867_`` partial at each corner
 
+The parasitics check ran again on the same copy, with the same sign-off
+and ``-j 4``, before release 1.1 was cut again, and split the same net in
+the three corners (534 s).
+
 The fault is still in the extractor of 1.6d, so the tool row and the
 reroute step stay. The net is kept as ``stub_crossed.def`` among the
 crossed-wire cases, where the query finds one net, and none when the added

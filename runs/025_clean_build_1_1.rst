@@ -1,5 +1,5 @@
-Clean build of release 1.1
-==========================
+First cut of release 1.1
+========================
 
 ``make signoff`` was run on a clean clone of commit 6618e47, the commit
 that follows the record of the whole sign-off of the same layout. It
@@ -137,11 +137,14 @@ Other runs on the same build
    netlists: 144693 cells without supplies, 249221 with supplies
 
    make power-reports
-   power, peak workload: 204.2 mW slow, 247.4 mW typical, 307.7 mW fast
    PASS: VDD: worst drop 9.19 mV, 0.766% of 1.2 V against 1.5%
    PASS: VSS: worst drop 8.72 mV, 0.727% of 1.2 V against 1.5%
    PASS: VDD Metal1: worst 98.3% of the limit, 0.260 mA in 0.44 um at (859.885, 1920.24)-(860.145, 1920.24)
    PASS: VDD Metal5: worst 97.9% of the limit, 5.871 mA in 5 um at (241.265, 28.99)-(243.34, 26.83)
+
+The power reports gave 204.2, 247.4 and 307.7 mW for the peak workload at
+the slow, typical and fast corners (the ``Total`` lines of the three
+corner reports).
 
 The views step first stopped, because the flow's copies of the SRAM Liberty
 now carry 58 fF and the views step wants sign-off's 64 fF. 40d8609 gives
@@ -160,3 +163,7 @@ Not checked
 LVS of the netlist with supplies, the views' antenna figures, and the
 frozen check on the clean build's own database (the trial ran on the
 layout build of 7e85c3e, whose DEF is the same).
+
+The miss was closed by the full-width tap patches of 5017ecc
+(:doc:`026_tap_patch`), and release 1.1 was cut again at 0ab18c3
+(:doc:`027_release_1_1`).

@@ -292,7 +292,7 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - -
      - 1.92
    * - :doc:`025_clean_build_1_1`
-     - 6618e47 (release 1.1)
+     - 6618e47 (first cut of release 1.1)
      - clean clone, ``make signoff``
      - 0.50
      - 0.00
@@ -303,6 +303,24 @@ hold at the worst corner. A dash is a figure that the stage does not give.
    * - :doc:`026_tap_patch`
      - 5017ecc
      - whole sign-off
+     - 0.39
+     - 0.00
+     - 0.068
+     - -
+     - 0
+     - 1.93
+   * - :doc:`024_whole_deck`
+     - 5017ecc
+     - whole DRC deck
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.93
+   * - :doc:`027_release_1_1`
+     - 0ab18c3 (release 1.1)
+     - clean clone, ``make signoff``
      - 0.39
      - 0.00
      - 0.068
