@@ -12,7 +12,7 @@ the sensor.
 <img src="doc/images/layout.png" alt="routed layout" width="480">
 
 The picture is the routed layout of release 1.1 (`make picture`; the
-DEF of 6618e47), with the supply grid hidden: sample banks at the top of
+DEF of 5017ecc, which release 1.1 builds byte for byte), with the supply grid hidden: sample banks at the top of
 both macro columns, then the table copies, and the two gradient banks in the
 south of the datapath.
 
@@ -21,22 +21,23 @@ south of the datapath.
 | release | commit | what it adds |
 |---|---|---|
 | 1.0 | ceca43f | the signed-off block, hand-off views and power reports |
-| 1.1 | 6618e47 | spare cells for metal-only fixes, the kit's whole DRC deck, no cell that drives nothing |
+| 1.1 | 0ab18c3 | spare cells for metal-only fixes, the kit's whole DRC deck, no cell that drives nothing |
 
-Release 1.1 is commit 6618e47. `make signoff` on a clean clone of that
-commit rebuilt the layout from the RTL in 46 minutes and gave `SIGNOFF
+Release 1.1 is commit 0ab18c3. `make signoff` on a clean clone of that
+commit rebuilt the layout from the RTL in 49 minutes and gave `SIGNOFF
 PASS` (29 checks passed, `record` among them, and 5 not applicable, `lock`
-because a clone has no lock folder beside it). The project's own checks
-gave 8 passed and 1 failed: `check-em` reads 101.6% on one SRAM strap,
-which stays open (below). On the same build, `signoff run
-signoff/tarnow_pse.toml --release` gave `SIGNOFF PASS` (29 passed, the same
-5 not applicable), `make views views-check` built and read back every
-hand-off view (5 passed, 0 failed, with the views make include of 40d8609,
-which keeps sign-off's SRAM output limit in the views), and `make
-power-reports` passed. `make drc-deck` ran the kit's whole deck on a second
-clean clone (4921500) whose routed DEF is byte for byte the same, and
-passed with nine density rules left to the chip's metal fill (run records
-"Clean build of release 1.1" and "The kit's whole DRC deck").
+because a clone has no lock folder beside it), and the project's own checks
+gave 9 passed, 0 failed. On the same build, `signoff run
+signoff/tarnow_pse.toml --release` gave `SIGNOFF PASS` (29 passed, the same 5 not applicable),
+`make views views-check` built and read back every hand-off view (5
+passed, 0 failed), and `make power-reports` passed. `make drc-deck` ran the
+kit's whole deck on a clean clone of 5017ecc, whose routed DEF is byte for
+byte the same, and passed with nine density rules left to the chip's metal
+fill (run records "Clean build of release 1.1" and "The kit's whole DRC
+deck"). A first cut of release 1.1 at 6618e47 failed `check-em` on one
+SRAM strap, which the full-width supply tap patches of 5017ecc closed (run
+records "First cut of release 1.1" and "Supply tap patches over the whole
+trunk").
 
 Release 1.0 (ceca43f) stays buildable at its commit: `make signoff` on a
 clean clone of it gave `SIGNOFF PASS` and 7 of 7 own checks (run record
@@ -53,29 +54,29 @@ of them passing sign-off's frozen check with `base_layers` (run record
 ## Targets and results
 
 Figures of release 1.1 from the whole sign-off run of `make signoff` on a
-clean clone of 6618e47, the project's own checks of the same run, and the
+clean clone of 0ab18c3, the project's own checks of the same run, and the
 runs named in the last column on the same build.
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 3% uncertainty | 7.843 ns (127.5 MHz) | setup slack +0.496 ns (`func`, `mbist`), +5.30 ns (`shift`) | sign-off |
-| hold, slow and fast corners, every mode | slack at least 0 (+20 ps aimed) | +0.068 ns (fast), +0.143 ns (typical), +0.248 ns (slow) | sign-off |
+| core clock at the slow corner, 5% OCV, 3% uncertainty | 7.843 ns (127.5 MHz) | setup slack +0.394 ns (`func`, `mbist`), +4.22 ns (`shift`) | sign-off |
+| hold, slow and fast corners, every mode | slack at least 0 (+20 ps aimed) | +0.068 ns (fast), +0.131 ns (typical), +0.219 ns (slow) | sign-off |
 | throughput, sustained workload | 1 pixel a cycle | 1.00 | testbench in sign-off |
 | normal and albedo after the bank read | within 36 core cycles | 34 cycles, RTL and routed netlist | testbench, `check-latency-netlist` |
 | pass-through latency | exactly 2 fabric cycles | 2, RTL and routed netlist | testbench, `check-latency-netlist` |
-| cell count | about 115,000 | 124,491 synthesized (121,922 without buffers and ties), 144,671 placed with 1,325 spare cells | sign-off |
+| cell count | about 115,000 | 124,491 synthesized (121,922 without buffers and ties), 146,879 placed with 1,325 spare cells | sign-off |
 | outline | 3:2 at 62% utilization | 2923.2 x 1948.8 um, die_area_um2 5,696,732; 62.1% placed with the spares, 61.5% without | sign-off `goals`, floorplan check |
-| static IR drop | 1.2% at the workload's power (the block's share of 2% at 1.25 times peak) | 0.62% VDD, 0.58% VSS | sign-off |
-| static IR drop at 1.25 times peak, own grid analysis | 1.5% | 0.77% VDD, 0.73% VSS (typical) | `power-ir` |
-| supply wires and vias at 1.25 times peak current | 60% of the LEF's DC limit | 101.6% at worst (VDD Metal5, an SRAM strap beside the first trunk), a listed miss, on sign-off's currents; 98.3% on the own analysis | `check-em`, `power-em` |
-| clk_core trunk, pin to first buffer tier | twice minimum width | 0.4 um on all 17 segments | `check-trunk` |
+| static IR drop | 1.2% at the workload's power (the block's share of 2% at 1.25 times peak) | 0.60% VDD, 0.58% VSS | sign-off |
+| static IR drop at 1.25 times peak, own grid analysis | 1.5% | 0.75% VDD, 0.73% VSS (typical) | `power-ir` |
+| supply wires and vias at 1.25 times peak current | 60% of the LEF's DC limit | 94.7% at worst (a VDD Metal1 rail) on sign-off's currents, 94.9% on the own analysis | `check-em`, `power-em` |
+| clk_core trunk, pin to first buffer tier | twice minimum width | 0.4 um on all 22 segments | `check-trunk` |
 | DRC (kit's main rules), LVS, antennas | clean | clean | sign-off |
 | DRC, the kit's whole deck (main, extra and density rules) | clean, or a rule that needs the chip listed | every main and extra rule clean; nine density rules need the chip's metal fill (below) | `drc-deck` |
 | memory BIST on the routed netlist | all 22 macros pass | pass, and two injected stuck bits found | `check-bist-netlist` |
 | scan | every flop on a chain, spare flops aside | 16 chains, 8,641 flops, shifted on the netlist; 106 spare flops off the chains | `check-scan` |
-| spare cells | fixed, whole, untouched by repair | 53 groups, 18,367 um2 (0.97% of the other cells); largest distance to a group 392 um | `check-spares` |
+| spare cells | fixed, whole, untouched by repair | 53 groups, 18,367 um2 (0.96% of the other cells); largest distance to a group 392 um | `check-spares` |
 | cells that drive nothing | none but spares | none | `check-unloaded` |
-| power, peak workload | none | 250 mW typical (sign-off); 204.2, 247.4 and 307.7 mW at slow, typical and fast | sign-off, `power-reports` |
+| power, peak workload | none | 249 mW typical (sign-off); 203.7, 246.7 and 307.0 mW at slow, typical and fast | sign-off, `power-reports` |
 
 The block is one level, so no flat timing across a hierarchy applies: every
 check times the whole block as it is.
@@ -85,15 +86,22 @@ check times the whole block as it is.
 The RTL is frozen at 71c8d7a and has not changed since. The 3:2 outline that
 62% utilization gives, in the steps of the floorplan chapter, is 2923.2 x
 1948.8 um, die_area_um2 = 5,696,732, which the locked limits hold as a
-goal. The routed standard-cell area is 1.922 mm2 in release 1.1, spare cells
+goal. The routed standard-cell area is 1.928 mm2 in release 1.1, spare cells
 included.
 
 ## What is closed and what is open
 
 Closed in release 1.1:
 
-- The whole sign-off passes on a clean build, `record` included. Eight of
-  the nine own checks pass; `check-em` is open (below).
+- The whole sign-off passes on a clean build, `record` included, and all
+  nine own checks pass.
+- Supply current density. The first cut of release 1.1 (6618e47) read
+  101.6% of the derated limit on the Metal5 strap of one SRAM beside the
+  first VDD trunk, because the grid analysis drew the south tap's current
+  through that strap. A TopMetal1 patch over the whole trunk, 29 um in
+  from the die edge at every tap, brought it to 65.1%, and the worst wire
+  is now a VDD Metal1 rail at 94.7% (run record "Supply tap patches over
+  the whole trunk").
 - Spare cells for a metal-only fix, with the mix, the grid, the clocking of
   the spare flops and the reach of a fix wire against the setup margin in
   the floorplan chapter, and a scripted metal-only trial that the frozen
@@ -120,27 +128,18 @@ the release 1.1 build:
 | M2Fil.h | 16 | Metal2 and its fill over 25% of every 800 x 800 um window | chip-level metal fill |
 | M3Fil.h | 8 | the same for Metal3 | chip-level metal fill |
 | M4Fil.h | 7 | the same for Metal4 | chip-level metal fill |
-| M5Fil.h | 22 | the same for Metal5 | chip-level metal fill |
+| M5Fil.h | 21 | the same for Metal5 | chip-level metal fill |
 | TM2.c | 1 | global TopMetal2 density at least 25% | the block draws nothing on TopMetal2, which is the chip's |
 
 Metal1, TopMetal1, Activ and GatPoly pass their density rules without fill.
 
 Open, each listed in `signoff/pending`:
 
-- `check_em_sram_strap`: at 1.25 times sign-off's grid currents, two 5 um
-  Metal5 segments of the SRAM strap of `g_copy2.u_table2_1`, beside the
-  west edge of the first VDD trunk near the south supply tap, carry 101.6%
-  and 100.8% of 60% of the LEF's DC limit. The slit that Slt.c.TM1 asks
-  for splits the trunk's TopVia1 array over that strap, and the SRAM's
-  Metal4 supply pin under the slit now draws its current along the strap.
-  Release 1.0, with a 40 um trunk, read at most 64.6% on Metal5. The
-  project's own grid analysis reads 97.9% there, and the whole sign-off
-  passes (run record "Clean build of release 1.1").
-
 - `parasitics_cross_point` (tool): sign-off's extractor splits a routed net
   where four wire ends of one layer and a via meet at one point, although
   the router, DRC and LVS find the net whole. Sign-off 1.6d still does so on
-  a copy of the release 1.0 layout with one such point. The flow routes
+  a copy of the release 1.0 layout with one such point, in two runs, the
+  second just before release 1.1 was cut again. The flow routes
   such nets again and stops if one is left, so the sign-off run passes.
   Whether the extractor splits nets at other points is not known.
 
@@ -153,8 +152,9 @@ Weaknesses found and not mended:
   verification chapter).
 - A fix that uses spare cells near the farthest standard cells (392 um
   from a group) adds up to about 0.65 ns to a path, more than the block's
-  worst setup slack of +0.50 ns, so such a fix needs a path with that much
-  slack. Slack by control unit was not measured. `check-spares` fails on a
+  worst setup slack of +0.394 ns, so such a fix needs a path with that much
+  slack. The worst path, a register-file table word to two table SRAMs'
+  data inputs, has a size-1 inverter driving 213 fF, which the repair left. Slack by control unit was not measured. `check-spares` fails on a
   layout that uses a spare, so a fix's own checks must exempt the groups it
   uses.
 - At the fast corner's currents (-40 C) the worst Metal1 rail read 90.2% of
