@@ -108,7 +108,8 @@ Closed in release 1.1:
   check passes, and fails once a cell moves.
 - The kit's whole DRC deck. The extra rules found the ten 40 um TopMetal1
   supply trunks of release 1.0 too wide without a slit (Slt.c.TM1), and
-  each is now two 18 um straps with a 4 um slit. The density rules that only
+  each is now two 18 um straps with a 4 um slit, joined by a 29 um deep
+  patch at each end. The density rules that only
   the chip's metal fill can meet are listed below (run record "The kit's
   whole DRC deck").
 - No cell but a spare drives nothing. Such cells were repeaters of the scan
@@ -154,9 +155,15 @@ Weaknesses found and not mended:
   from a group) adds up to about 0.65 ns to a path, more than the block's
   worst setup slack of +0.394 ns, so such a fix needs a path with that much
   slack. The worst path, a register-file table word to two table SRAMs'
-  data inputs, has a size-1 inverter driving 213 fF, which the repair left. Slack by control unit was not measured. `check-spares` fails on a
+  data inputs, has a size-1 inverter driving 213 fF, which the repair
+  left. Slack by control unit was not measured. `check-spares` fails on a
   layout that uses a spare, so a fix's own checks must exempt the groups it
   uses.
+- The SRAM strap's current and its fix rest on one grid solver, the one
+  sign-off runs, which the own analysis also uses, so no independent model
+  has checked them. The tap patch changed only TopMetal1, yet the clock
+  tree stage's repair took another course (2,208 more placed cells, setup
+  0.10 ns lower), and the cause was not traced.
 - At the fast corner's currents (-40 C) the worst Metal1 rail read 90.2% of
   the derated limit in release 1.0. The limit is derated for 125 C, so the
   typical corner is the one judged.
