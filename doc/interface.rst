@@ -359,7 +359,8 @@ changes nothing and ends with OKAY.
      - STATUS
      - ro
      - 0x1
-     - [0] DRAINED, [1] BIST_ACTIVE, [2] BIST_DONE, [3] BIST_FAIL, [5:4] LINE_COUNT
+     - [0] DRAINED, [1] BIST_ACTIVE, [2] BIST_DONE, [3] BIST_FAIL, [5:4] LINE_COUNT,
+       [6] LINE_ERROR
    * - 0x0008
      - SHADOW_LEVEL
      - rw, stopped
@@ -426,6 +427,14 @@ the core reset, and the fail map also when BIST starts.
 The fail-map bits are: 0 to 7 the sample banks ``u_sbank0`` to ``u_sbank7``,
 8 and 9 the gradient banks, 10 to 13 table copy 0, 14 to 17 copy 1, 18 to
 21 copy 2.
+
+LINE_ERROR is set by every short line and every extra beat, the events
+that LINE_ERRORS counts, whether or not the count has saturated. It rises
+at the same edge as the count and stays set until the core reset or the
+next CTRL write that sets RUN from 0, which clears it at the edge at which
+RUN rises. Firmware that starts a run with such a write can therefore read
+STATUS after the run to learn whether that run met a bad line, without
+reading LINE_ERRORS before and after.
 
 DRAINED is set when RUN is clear, no beat is left in the sample writer, no
 line is being read, and no pixel is in the fit, normalisation or surface
@@ -550,6 +559,22 @@ handshake edge of the transfer in question.
      - never at one bank in one cycle, which an assertion in the bank
        reader checks in every run
      - ``workload``
+   * - a short line or an extra beat, and the CTRL write that sets RUN
+       from 0, at one ``clk_core`` edge
+     - never meet. An error needs a beat taken while RUN was set, or an
+       open line, and both end within two edges of RUN clearing, while
+       the write that sets RUN again comes several edges later because
+       each AXI4-Lite transfer takes several ``clk_core`` cycles. Were they
+       to meet, LINE_ERROR would be set, so that it shows every error that
+       LINE_ERRORS counts.
+     - ``restart`` sets RUN again as soon as AXI4-Lite allows after the
+       abandoned line. An assertion in the register block checks in every
+       run that the two never meet.
+   * - STATUS read taken at the edge at which LINE_ERROR rises
+     - The read returns LINE_ERROR clear, as a LINE_ERRORS read taken at
+       that edge returns the count before the error. The next read returns
+       it set.
+     - ``lines``
    * - read of STATUS or LINE_ERRORS while the value changes
      - order free. The read returns the value at H+2.
      - ``mbist`` checks one such edge, a STATUS read whose handshake is at

@@ -261,6 +261,11 @@ and the core is out of reset. All other beats are ignored and not counted.
   count increments.
 - Clearing RUN abandons an open line, which increments the short-line count.
 
+Both counts saturate at 0xFFFF and are cleared only by the core reset.
+Every short line and every extra beat also sets the LINE_ERROR flag in
+STATUS, which the core reset and the next write that sets RUN from 0 to 1
+clear. An error at the edge of that write leaves the flag set.
+
 A line is complete when its 1,024th beat is taken. The two sets then swap
 roles, and the complete line is read out.
 
