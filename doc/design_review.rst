@@ -5,9 +5,9 @@ The plan was reviewed against the requirements before design work, in
 three passes (ordinary operation; limits, errors and mode changes; budgets),
 and once more later by reading the plan and the requirements. Rows T1 to T3
 are gaps of release 1.0 against what a production block carries, closed in
-release 1.1. Each row
-below is a fault shown with a worked case, the change made, and the test or
-run that covers it. A test named ``test=NAME`` is a run of the top-level
+release 1.1, and T4 is a gap of the integration notes of release 1.1. Each
+row below is a fault shown with a worked case, the change made, and the test
+or run that covers it. A test named ``test=NAME`` is a run of the top-level
 testbench.
 
 .. list-table::
@@ -166,3 +166,16 @@ testbench.
      - A stage at the end of the clock tree step takes out every such cell
        and what fed only it, and legalizes again.
      - ``make check-unloaded``, with a failing case in ``make checks-cases``.
+   * - T4
+     - The integration notes say nothing of metal fill, while the kit's whole
+       deck leaves nine density rules on Metal2 to Metal5 and TopMetal2 to
+       the chip's fill, and sign-off timed the block without it.
+     - medium
+     - A section on metal fill in the integration notes: the layers, rules
+       and markers, fill over the block's GDS rather than its abstract, the
+       release 1.1 setup and hold margins for the fill's coupling, and a new
+       extraction and timing of the block at the chip level for fill denser
+       than the minimums.
+     - ``make drc-deck`` (run record "The kit's whole DRC deck"); the setup
+       and hold slack of the clean build of release 1.1 (run record "Clean
+       build of release 1.1").

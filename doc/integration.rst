@@ -142,6 +142,126 @@ the supply at the peak workload's power. The sign-off run of release 1.0
 (ceca43f) gave 244 mW for one copy at the peak workload and the typical
 corner.
 
+Metal fill
+----------
+
+The block draws no metal fill, and the chip must fill Metal2 to Metal5 and
+TopMetal2 over its outline before tape-out. The density rules are those of
+*SG13G2 Open Source Layout Rules* (Rev. 0.4), sections 5.17 "Metal(n=2-5)",
+5.18 "Metal(n=1-5):filler" and 5.25 "TopMetal2", and the kit's DRC deck
+checks them with the same figures. The last column gives the markers that
+the kit's whole deck left on the routed layout of release 1.1 (run record
+"The kit's whole DRC deck").
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - layer
+     - area
+     - density at least
+     - markers on the block
+   * - M2.j, M3.j, M4.j, M5.j
+     - Metal2 to Metal5, each
+     - whole die
+     - 35%
+     - 1 each
+   * - M2Fil.h
+     - Metal2 and its fill
+     - every 800 x 800 um window
+     - 25%
+     - 16 windows
+   * - M3Fil.h
+     - Metal3 and its fill
+     - every 800 x 800 um window
+     - 25%
+     - 8 windows
+   * - M4Fil.h
+     - Metal4 and its fill
+     - every 800 x 800 um window
+     - 25%
+     - 7 windows
+   * - M5Fil.h
+     - Metal5 and its fill
+     - every 800 x 800 um window
+     - 25%
+     - 21 windows
+   * - TM2.c
+     - TopMetal2
+     - whole die
+     - 25%
+     - 1
+
+The deck steps its windows by 400 um. In the block's own run the outline
+stood for the die, and at the chip the windows fall on the chip's grid, so
+the counts show where the block is sparse rather than what the chip's deck
+will find. The same sections also cap the density at 60% over the die and
+75% in any window on Metal2 to Metal5, and at 70% on TopMetal2. Metal1,
+TopMetal1, Activ and GatPoly meet their density rules without fill.
+
+The fill is drawn over the block's GDS from the hand-off views, merged into
+the chip's layout, and not over the LEF abstract. The abstract obstructs
+Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1, each with one
+rectangle over the whole outline, and a fill tool that reads it finds no
+free space on those layers. It obstructs no via layer and nothing on
+TopMetal2, where the block draws nothing and the chip's grid runs. The GDS
+holds the routed metal and the layouts of the cells and of the 22 SRAM
+macros. Neither the block nor the macros carry fill or a fill exclusion
+layer.
+
+The block was timed and extracted without fill. Its sign-off, its SPEF and
+its Liberty models hold none of the coupling capacitance that the chip's
+fill adds to its nets. Fill slows the data paths, which takes setup margin,
+and it shifts clock arrival between branches of the block's clock tree,
+which can take setup or hold margin. No extraction with fill was run, and
+the size of this effect is not known.
+
+What the chip has for it is the slack of the whole sign-off run of
+``make signoff`` on a clean clone of 0ab18c3 (run record "Clean build of
+release 1.1"), with 5% OCV and the block's clock uncertainty. These are
+release 1.1 figures, and a later release will replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - modes
+     - corner
+     - worst slack, release 1.1 (ns)
+   * - setup
+     - ``func``, ``mbist``
+     - slow
+     - +0.394
+   * - setup
+     - ``shift``
+     - slow
+     - +4.22
+   * - hold
+     - every mode
+     - fast
+     - +0.068
+   * - hold
+     - every mode
+     - typical
+     - +0.131
+   * - hold
+     - every mode
+     - slow
+     - +0.219
+
+The setup margin in ``func`` is 5.0% of the 7.843 ns period. The chip must:
+
+#. Fill Metal2 to Metal5 and TopMetal2 over the block's GDS to the
+   densities above, with the kit's fill generator or a generator of its
+   own.
+#. Keep the fill out of any keep-out that these notes give. They give none
+   inside the block's outline.
+#. Where the fill over the block is denser than the rules' minimums,
+   extract the block with the fill in place at the chip level and time it
+   again in every mode at the slow and fast corners. Fill at the minimums
+   is covered only by the margins above, which were not measured against
+   fill.
+
 Resets
 ------
 
