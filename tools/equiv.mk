@@ -18,7 +18,10 @@ EQUIV_COMMA := ,
 EQUIV_LIST = [$(subst $() ,$(EQUIV_COMMA) ,$(strip $(1)))]
 
 # The hints are the stages of the project's own synthesis, run again with
-# -stages added to its synthesize command. The stages do not change the netlist.
+# -stages added to its synthesize command. The stages do not change the netlist. A metal-only
+# change takes the stages of the synthesis of the release it edits, whose
+# netlist the edited one mostly equals.
+EQUIV_HINT_RTL ?= $(RTL_FILES)
 EQUIV_STAGES = EQUIV_STAGES_DIR=$(2) $(subst tools/synth.tcl,-e 'set ::env(SYNTH_THREADS) $(EQUIV_THREADS)' \
   'rename synthesize synthesize_as_given' \
   'proc synthesize {args} {synthesize_as_given -stages $$::env(EQUIV_STAGES_DIR) {*}$$args}' \
@@ -83,7 +86,7 @@ $(3)
 
 # reference and hints
 $(call EQUIV_REFERENCE,$$run/in) > $$run/out/reference.log 2>&1
-printf '%s\n' $(RTL_FILES) > $$run/synth/files.f
+printf '%s\n' $(EQUIV_HINT_RTL) > $$run/synth/files.f
 $(call EQUIV_STAGES,$$run/synth,$$run/in/stages) > $$run/synth/synth.log 2>&1
 test -f $$run/in/stages/hints.lec
 
