@@ -1,4 +1,9 @@
-CHECKS_DIR := build/checks
+# the release build unless another is named; release 1.1 is
+# CHECKS_BUILD=build CHECKS_DESIGN=design.json CHECKS_SPARES_USED=
+CHECKS_BUILD ?= $(ECO_BUILD)
+CHECKS_DESIGN ?= $(ECO_DESIGN)
+CHECKS_SPARES_USED ?= $(ECO_SPARES)
+CHECKS_DIR := $(CHECKS_BUILD)/checks
 CHECKS_THREADS := 4
 CHECKS_TIMEOUT := 300
 PDK_ROOT ?= /opt/pdk
@@ -14,18 +19,19 @@ CHECKS_LEFS := $(CHECKS_TECH_LEF) $(CHECKS_KIT)/lef/sg13g2_stdcell.lef \
 CHECKS_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 CHECKS_CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
-CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_RTL = $(if $(wildcard $(CHECKS_DESIGN)),$(shell python3 -c 'import json; \
+  print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["files"]))'),$(CHECKS_DESIGN))
 CHECKS_FAULTY_SRAM := tests/sram_stuck_bit.v
 CHECKS_FAULT_MAP := 010008
 
 # The latest layout database that holds the scan chains, routed once it
 # exists, and the routed DEF of the sign-off run.
-CHECKS_RESULTS := build/flow/results
+CHECKS_RESULTS := $(CHECKS_BUILD)/flow/results
 CHECKS_DB ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/, \
   6_final.odb 5_route.odb 5_3_fillcell.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb 3_place.odb)))
 CHECKS_NETLIST := $(CHECKS_DIR)/netlist.v
-CHECKS_DEF ?= build/layout/final.def
-CHECKS_PLACED_DEF ?= build/layout/placed.def
+CHECKS_DEF ?= $(CHECKS_BUILD)/layout/final.def
+CHECKS_PLACED_DEF ?= $(CHECKS_BUILD)/layout/placed.def
 
 # supply current density and the clock trunk
 EM_RUN ?= $(CHECKS_DIR)/signoff-ir
@@ -136,9 +142,11 @@ check-trunk:
 	@python3 scripts/check_trunk.py --lef $(CHECKS_TECH_LEF) --def $(CHECKS_DEF) \
 	  --port $(TRUNK_PORT) --factor $(TRUNK_WIDTH_FACTOR)
 
-# spare groups of the routed DEF, whole and untouched since placement
+# spare groups of the routed DEF, whole and untouched since placement, and
+# unused but for the spares that a metal-only change lists
 check-spares:
-	@python3 scripts/spare_map.py $(CHECKS_DEF) --placed $(CHECKS_PLACED_DEF) --lef $(CHECKS_KIT)/lef/sg13g2_stdcell.lef
+	@python3 scripts/spare_map.py $(CHECKS_DEF) --placed $(CHECKS_PLACED_DEF) --lef $(CHECKS_KIT)/lef/sg13g2_stdcell.lef \
+	  $(if $(CHECKS_SPARES_USED),--used $(CHECKS_SPARES_USED))
 
 # every cell output in the routed DEF drives a pin, by the kit's LEF pin directions
 check-unloaded:
@@ -173,6 +181,14 @@ checks-cases:
 	    --lef $(CHECKS_KIT)/lef/sg13g2_stdcell.lef > /dev/null || verdict=fail; \
 	  case $$case in *intact.def) expected=pass ;; *) expected=fail ;; esac; \
 	  echo "$$case: $$verdict, $$expected expected"; \
+	  [ $$verdict = $$expected ] || status=1; \
+	done; \
+	for list in tests/cases/spares/listed_all.used tests/cases/spares/flop_not_listed.used; do \
+	  verdict=pass; \
+	  python3 scripts/spare_map.py tests/cases/spares/output_used.def --placed tests/cases/spares/placed.def \
+	    --lef $(CHECKS_KIT)/lef/sg13g2_stdcell.lef --used $$list > /dev/null || verdict=fail; \
+	  case $$list in *listed_all.used) expected=pass ;; *) expected=fail ;; esac; \
+	  echo "tests/cases/spares/output_used.def with $$list: $$verdict, $$expected expected"; \
 	  [ $$verdict = $$expected ] || status=1; \
 	done; \
 	verdict=pass; \

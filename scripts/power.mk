@@ -1,18 +1,20 @@
-POWER_DIR ?= build/power
+POWER_DIR ?= $(ECO_BUILD)/power
 POWER_THREADS := 4
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
 include tools/power.mk
 
-# the layout under analysis, the routed build unless a saved copy is named
-POWER_DEF ?= build/layout/final.def
-POWER_NETLIST ?= build/flow/results/6_final.v
-POWER_SPEF_DIR ?= build/signoff/tarnow_pse/parasitics
+# the layout under analysis, the release build unless a saved copy is named
+POWER_DEF ?= $(ECO_BUILD)/layout/final.def
+POWER_NETLIST ?= $(ECO_BUILD)/flow/results/6_final.v
+POWER_SPEF_DIR ?= $(ECO_BUILD)/signoff/tarnow_pse/parasitics
+POWER_DESIGN ?= $(ECO_DESIGN)
 
 # bench and models
 POWER_PERIOD_NS := 7.843
-POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_BENCH = $(if $(wildcard $(POWER_DESIGN)),$(shell python3 -c 'import json; \
+  print(" ".join(json.load(open("$(POWER_DESIGN)"))["bench"]["files"]))'),$(POWER_DESIGN))
 POWER_CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 POWER_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)

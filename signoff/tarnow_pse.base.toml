@@ -1,8 +1,8 @@
-# Settings shared by the whole sign-off (tarnow_pse.toml) and the run of
-# the kit's whole DRC deck (tarnow_pse_deck.toml), which differ only in
-# [decks].
+# Settings shared by the whole sign-off of the frozen design (tarnow_pse.toml),
+# the run of the kit's whole DRC deck (tarnow_pse_deck.toml) and the sign-off
+# of a metal-only change (tarnow_pse_eco.toml), which set their own design,
+# files and [decks].
 include = "signoff/tarnow_pse.limits.toml"
-design = "design.json"
 
 # the whole run has many long steps at this size
 patience = 2
@@ -13,11 +13,6 @@ related_clocks = [["clk_core", "clk_axi"]]
 # a saved layout is judged with -D build=FOLDER
 [vars]
 build = "build"
-
-[files]
-synth = "$build/synth/tarnow_pse.v"
-def = "$build/layout/final.def"
-gds = "$build/layout/final.gds"
 
 [[mode]]
 name = "func"

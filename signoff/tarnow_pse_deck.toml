@@ -3,6 +3,12 @@
 # alone from this file.
 include = "signoff/tarnow_pse.base.toml"
 name = "tarnow_pse-deck"
+design = "design.json"
+
+[files]
+synth = "$build/synth/tarnow_pse.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
 [decks]
 extra_rules = true
