@@ -192,6 +192,13 @@ checks-cases:
 	  [ $$verdict = $$expected ] || status=1; \
 	done; \
 	verdict=pass; \
+	mkdir -p $(CHECKS_DIR); \
+	found=$$(python3 scripts/eco_paths.py tests/cases/eco_paths --modes func --corners slow_1p08V_125C \
+	  --table $(CHECKS_DIR)/eco_paths_case.tsv | grep -c '^FAIL: worst setup') || verdict=fail; \
+	echo "tests/cases/eco_paths: $$verdict with $${found:-no} negative setup slack, fail with 1 expected"; \
+	[ "$$found" = 1 ] || status=1; \
+	[ $$verdict = fail ] || status=1; \
+	verdict=pass; \
 	python3 scripts/check_route.py --work tests/cases/route_violations > /dev/null || verdict=fail; \
 	echo "tests/cases/route_violations: $$verdict, fail expected"; \
 	[ $$verdict = fail ] || status=1; \

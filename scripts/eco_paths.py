@@ -63,6 +63,21 @@ def main():
             stream.write("\t".join(row) + "\n")
 
     print(f"{len(pins)} pins on the changed nets, {len(args.modes)} modes, corners {' '.join(args.corners)}")
+    for mode in args.modes:
+        for corner in args.corners:
+            parts = []
+            for side in ("setup", "hold"):
+                one = read(args.folder, [mode], [corner])
+                slack = min((entry[0] for (_, kind), entry in one.items() if kind == side and entry[0] is not None),
+                            default=None)
+                text = f"{side} {slack:.3f} ns" if slack is not None else f"{side} untimed"
+                if args.base:
+                    before = read(args.base, [mode], [corner])
+                    slack = min((entry[0] for (_, kind), entry in before.items()
+                                 if kind == side and entry[0] is not None), default=None)
+                    text += f" (release 1.1 {slack:.3f})" if slack is not None else ""
+                parts.append(text)
+            print(f"{mode} {corner}: worst {', '.join(parts)}")
     status = 0
     for side in ("setup", "hold"):
         if side not in worst:

@@ -1,8 +1,9 @@
 # Sign-off of release 1.2, the LINE_ERROR flag made in metal alone on the
 # routed database of release 1.1. make signoff judges the edited layout with
-# -D build=build/eco/line_error and release 1.1 with -D release=build.
+# -D build=build/eco/line_error and release 1.1 with -D release=build. It is
+# the level tarnow_pse, so its figures are recorded under that name.
 include = "signoff/tarnow_pse.base.toml"
-name = "tarnow_pse-eco"
+name = "tarnow_pse"
 design = "$build/design.json"
 
 [vars]
