@@ -285,7 +285,7 @@ ci:
 	fi
 	step route-check python3 scripts/check_route.py --work $(FLOW_WORK)
 	step equiv $(MAKE) --no-print-directory equiv
-	step eco-equiv $(MAKE) --no-print-directory eco-equiv
+	step eco-logic $(ECO_SIGNOFF) --only equiv,frozen --out $(ECO_BUILD)/signoff/logic
 	step flow-logs $(MAKE) --no-print-directory flow-logs
 	step check-cases $(MAKE) --no-print-directory checks-cases
 	if [ -f scripts/check_floorplan.py ]; then

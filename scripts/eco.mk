@@ -144,6 +144,7 @@ eco-paths: $(addprefix $(ECO_PATHS_DIR)/,$(addsuffix .tsv,$(ECO_PATHS_RUNS))) \
 # model, but release 1.1's RTL, synthesis and layout. It passes only when
 # both checks fail.
 ECO_OLD := $(ECO_BUILD)/release_1_1
+ECO_OLD_THREADS := 4
 
 .PHONY: eco-tests-old
 
@@ -155,7 +156,7 @@ eco-tests-old: eco-sources gds
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); old = json.load(open(sys.argv[2])); \
 	  design["files"] = old["files"]; json.dump(design, open(sys.argv[3], "w"), indent=2)' \
 	  $(ECO_DESIGN) $(DESIGN_JSON) $(ECO_OLD)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) -D build=$(ECO_OLD) -D release=$(BUILD) --only bench,gatesim \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_OLD_THREADS) -D build=$(ECO_OLD) -D release=$(BUILD) --only bench,gatesim \
 	  --out $(ECO_OLD)/signoff > $(ECO_OLD)/signoff.log 2>&1 || true
 	grep -E '^(PASS|FAIL|ERROR) |^ +(fail|error)' $(ECO_OLD)/signoff.log || true
 	python3 -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
