@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, in
 three passes (ordinary operation; limits, errors and mode changes; budgets),
 and once more later by reading the plan and the requirements. Rows T1 to T3
 are gaps of release 1.0 against what a production block carries, closed in
-release 1.1, and T4 is a gap of the integration notes of release 1.1. Each
+release 1.1, T4 is a gap of the integration notes of release 1.1, and T5
+and T6 are the functional change of release 1.2 and its implementation in
+metal. Each
 row below is a fault shown with a worked case, the change made, and the test
 or run that covers it. A test named ``test=NAME`` is a run of the top-level
 testbench.
@@ -179,3 +181,28 @@ testbench.
      - ``make drc-deck`` (run record "The kit's whole DRC deck"); the setup
        and hold slack of the clean build of release 1.1 (run record "Clean
        build of release 1.1").
+   * - T5
+     - LINE_ERRORS counts short lines and extra beats from the core reset
+       and is never cleared otherwise, so firmware that starts a run cannot
+       tell whether that run met a bad line without reading the counters
+       before and after.
+     - low
+     - STATUS[6] LINE_ERROR, set by every event that LINE_ERRORS counts,
+       held until the core reset or the CTRL write that sets RUN from 0. An
+       event at the edge of that write would win, so that the flag shows
+       every counted event; the two cannot meet from the ports.
+     - ``test=lines``, ``test=restart``, ``test=resets``, ``test=mbist``,
+       ``test=first_lines``, failing on release 1.1 (``make
+       eco-tests-old``); 24 planted faults in the change's faults check;
+       an assertion in the register block.
+   * - T6
+     - A change after release 1.1 must not need new base layers.
+     - low
+     - The flag and its logic are five spare cells of group 32, joined in
+       metal on release 1.1's routed database (``eco/line_error.tcl``),
+       with the flop put on scan chain 7 in metal; no cell is added,
+       removed, moved or resized.
+     - The frozen check of ``signoff/tarnow_pse_eco.toml`` against release
+       1.1 with ``base_layers``, ``ports``, ``pins``, ``outline`` and
+       Via4 to TopMetal2 unchanged; ``make signoff`` (run record "Line
+       error flag in metal").

@@ -198,9 +198,14 @@ The project's own checks
    * - ``check-spares``
      - every spare group holds the same 25 cells, fixed, with the cell,
        place and orientation of the placed layout, outputs open and inputs
-       only on the group's tie nets (a flop's clock on a clock net)
+       only on the group's tie nets (a flop's clock on a clock net), but
+       for the spares that a metal-only change lists as used
+       (``eco/line_error_spares``), each of which must have left its tie
+       nets
      - ``tests/cases/spares/moved.def`` (one spare moved by a site),
-       ``output_used.def`` (a spare output on a new net)
+       ``output_used.def`` (a spare output on a new net), the same with a
+       list that leaves out the flop it drives
+       (``flop_not_listed.used``)
    * - ``make drc-deck``
      - the kit's whole DRC deck passes but the density rules listed in
        ``signoff/chip_fill_rules``
@@ -209,6 +214,72 @@ The project's own checks
      - a metal-only edit of spare cells passes the frozen check with
        ``base_layers``
      - the same edit with one cell moved by a site must fail it
+   * - ``make eco-paths``
+     - every setup and hold slack through a pin of the nets that the
+       change of release 1.2 joins is positive, in each mode at the slow
+       and fast corners, on sign-off's parasitics
+     - ``tests/cases/eco_paths`` (one negative setup slack)
+   * - ``make eco-tests-old``
+     - the bench of release 1.2 fails on release 1.1's RTL (sign-off's
+       bench) and routed netlist (sign-off's gatesim)
+     - the same bench on release 1.2, where both pass
+
+Release 1.2
+-----------
+
+Release 1.2 adds STATUS[6] LINE_ERROR, made in metal on the spare cells of
+release 1.1's routed database. The RTL, the bench and the model of release
+1.1 stay as they are, and the change is a set of patches in ``eco/`` that
+make applies to copies (``eco/line_error_rtl.patch`` and
+``eco/line_error_bench.patch``). Its sign-off configuration,
+``signoff/tarnow_pse_eco.toml``, names the changed copies as the design.
+
+The bench checks bit 6 in every STATUS read that it already checked, and
+adds these cases to existing runs, since the bench is held to twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - LINE_ERROR cases
+   * - ``lines``
+     - set by a short line, by a line abandoned when RUN clears and by one
+       extra beat, each alone after a start, and held; a write of RUN = 0
+       while stopped leaves it set; fourteen reads of STATUS and
+       LINE_ERRORS whose sampling edge steps from one edge before an extra
+       beat to five after it, in which the flag must read set exactly when
+       the count includes the beat, and the next read must read it set
+   * - ``restart``
+     - a CTRL write with RUN set while RUN is set leaves it set; a stop in
+       mid-line and a start at the first edge that the slave allows (12
+       edges later) clear it, and a later extra beat sets it again; the
+       run with the most line errors (705 extra beats, 2 short lines)
+   * - ``resets``
+     - cleared by the core reset, held across an AXI4-Lite reset alone and
+       across a stop
+   * - ``mbist``
+     - set by a BIST entry in mid-line, held through BIST and by a CTRL
+       write refused at T0
+   * - ``first_lines``
+     - set by the stop in mid-line
+
+On release 1.1's RTL the changed bench fails ``resets``, ``lines``,
+``first_lines``, ``mbist`` and ``restart``, and every new check fails at
+least once; on the changed RTL all twelve runs pass. ``make
+eco-tests-old`` repeats this on release 1.1's routed netlist with sign-off's
+gatesim. The 24 single-bit faults of the new logic in ``tests/faults``
+(the set, clear, hold and read paths inverted or stuck, the reset value
+and the reset lost) are listed as ``[[fault]]`` entries of the change's
+sign-off configuration, and its faults check failed the bench on every
+one of them (24 of 24 in 214 s). Two of them survived a first version of
+the bench, a clear taken at BIST's T0 and a write of RUN = 0 while
+stopped, and the cases above were added for them.
+
+The line error and the write that starts a run cannot meet at one edge
+from the ports, so no test shows that the error wins there; an assertion in
+the register block checks in every run that they never meet. The counts'
+saturation is not reached in any run, because 65,535 extra beats would add
+over a second to every gate-level run.
 
 Not covered
 -----------
@@ -223,9 +294,9 @@ resets and the clock-domain crossings to sign-off. No run exercises a
 refit count of 1 in the testbench, since that count is not built. A core
 reset during BIST, which ends BIST without the idle cycles, is not
 simulated, and neither are the core and AXI4-Lite resets together in
-mid-transfer. Apart from DRAINED at a BIST entry, no run checks the edge at
-which a read of STATUS or LINE_ERRORS sees a value that changes under it,
-and the BIST exit in
+mid-transfer. Apart from DRAINED at a BIST entry and LINE_ERROR at an
+extra beat, no run checks the edge at which a read of STATUS or LINE_ERRORS
+sees a value that changes under it, and the BIST exit in
 ``test=axi_races`` checks that each answer matches its effect, not the
 edge at which configuration is taken again.
 

@@ -327,3 +327,12 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - -
      - 0
      - 1.93
+   * - :doc:`028_line_error_eco`
+     - aff130f (release 1.2)
+     - metal-only edit of release 1.1, clean clone, ``make signoff``
+     - 0.39
+     - 0.00
+     - 0.068
+     - -
+     - 0
+     - 1.93
