@@ -7,7 +7,7 @@ tarnow_pse,bench_pt_latency_cycles,2
 tarnow_pse,cell_area_um2,1.92783e+06
 tarnow_pse,core_area_um2,5.58735e+06
 tarnow_pse,die_area_um2,5.69673e+06
-tarnow_pse,excepted_endpoints,2174
+tarnow_pse,excepted_endpoints,2176
 tarnow_pse,exceptions,12
 tarnow_pse,hold_slack_ns,0.068335
 tarnow_pse,max_delays_ns,14
