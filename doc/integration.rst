@@ -150,8 +150,9 @@ TopMetal2 over its outline before tape-out. The density rules are those of
 *SG13G2 Open Source Layout Rules* (Rev. 0.4), sections 5.17 "Metal(n=2-5)",
 5.18 "Metal(n=1-5):filler" and 5.25 "TopMetal2", and the kit's DRC deck
 checks them with the same figures. The last column gives the markers that
-the kit's whole deck left on the routed layout of release 1.1 (run record
-"The kit's whole DRC deck").
+the kit's whole deck left on the routed layouts of release 1.1 and of
+release 1.2, the same on both (run records "The kit's whole DRC deck" and
+"Line error flag in metal").
 
 .. list-table::
    :header-rows: 1
@@ -217,9 +218,9 @@ which can take setup or hold margin. No extraction with fill was run, and
 the size of this effect is not known.
 
 What the chip has for it is the slack of the whole sign-off run of
-``make signoff`` on a clean clone of 0ab18c3 (run record "Clean build of
-release 1.1"), with 5% OCV and the block's clock uncertainty. These are
-release 1.1 figures, and a later release will replace them.
+``make signoff`` on a clean clone of aff130f (release 1.2, run record
+"Line error flag in metal"), with 5% OCV and the block's clock uncertainty.
+Release 1.2's metal change left these figures as release 1.1 had them.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +228,7 @@ release 1.1 figures, and a later release will replace them.
    * - check
      - modes
      - corner
-     - worst slack, release 1.1 (ns)
+     - worst slack, release 1.2 (ns)
    * - setup
      - ``func``, ``mbist``
      - slow

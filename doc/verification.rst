@@ -271,7 +271,8 @@ gatesim. The 24 single-bit faults of the new logic in ``tests/faults``
 (the set, clear, hold and read paths inverted or stuck, the reset value
 and the reset lost) are listed as ``[[fault]]`` entries of the change's
 sign-off configuration, and its faults check failed the bench on every
-one of them (24 of 24 in 214 s). Two of them survived a first version of
+one of them (24 of 24 in the whole sign-off of the clean build of release
+1.2). Two of them survived a first version of
 the bench, a clear taken at BIST's T0 and a write of RUN = 0 while
 stopped, and the cases above were added for them.
 
