@@ -17,12 +17,6 @@ FLOW_RESULTS := $(FLOW_WORK)/results
 FLOW_CONFIG ?= flow/config.mk
 DESIGN_JSON ?= design.json
 
-# Release 1.2 is release 1.1's routed database with a metal-only change,
-# which scripts/eco.mk builds in a folder of its own.
-ECO_BUILD := $(BUILD)/eco/line_error
-ECO_DESIGN := $(ECO_BUILD)/design.json
-ECO_SPARES := eco/line_error_spares
-
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
@@ -106,7 +100,7 @@ stale_stamps = rm -f $(foreach stage,$(1),$(LAYOUT_DIR)/.$(stage)-*)
 # results of a stage and of every later one, which are removed before it runs
 flow_clean = cd $(FLOW_WORK) && rm -rf $(foreach folder,results logs reports,$(addprefix $(folder)/,$(1)))
 
-.PHONY: all synth counts floorplan place cts grt route gds picture signoff-early ci signoff signoff-base drc-deck spare-map clean
+.PHONY: all synth counts floorplan place cts grt route gds picture signoff-early ci signoff drc-deck spare-map clean
 
 all: signoff
 
@@ -197,24 +191,24 @@ $(call stage_stamp,gds): | $(call stage_stamp,route)
 	cp $(FLOW_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
 	touch $@
 
-# the metal-only change of release 1.2
-include scripts/eco.mk
+# trial of a metal-only change on the routed database
+include scripts/eco_trial.mk
 
-# picture of the release's routed layout, committed as doc/images/layout.png
+# picture of the routed layout, committed as doc/images/layout.png
 PICTURE ?= doc/images/layout.png
 
-picture: eco
-	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_BUILD)/layout/final.def RESOLUTION=2.5 PICTURE=$(PICTURE) \
+picture: gds
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/final.def RESOLUTION=2.5 PICTURE=$(PICTURE) \
 	  openroad -no_splash -exit scripts/layout_picture.tcl
 
 # map and picture of the spare groups of the routed layout
 STDCELL_LEF := $(KIT_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(KIT_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(KIT_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
-spare-map: eco
-	python3 scripts/spare_map.py $(ECO_BUILD)/layout/final.def --placed $(LAYOUT_DIR)/placed.def --lef $(STDCELL_LEF) \
-	  --used $(ECO_SPARES) --map doc/spare_map.csv --source "the routed DEF of commit $$(git rev-parse --short HEAD)"
-	python3 scripts/spare_picture.py $(ECO_BUILD)/layout/final.def doc/images/spares.png \
+spare-map: gds
+	python3 scripts/spare_map.py $(LAYOUT_DIR)/final.def --placed $(LAYOUT_DIR)/placed.def --lef $(STDCELL_LEF) \
+	  --map doc/spare_map.csv --source "the routed DEF of commit $$(git rev-parse --short HEAD)"
+	python3 scripts/spare_picture.py $(LAYOUT_DIR)/final.def doc/images/spares.png \
 	  $(addprefix --lef ,$(STDCELL_LEF) $(SRAM_LEFS))
 
 # sign-off
@@ -223,38 +217,28 @@ EARLY_OUT := $(BUILD)/signoff/early
 signoff-early: place
 	$(SIGNOFF) --early $(LAYOUT_DIR)/placed.def --out $(EARLY_OUT)
 
-# The whole sign-off of release 1.2, then the project's own checks on the
-# same layout. It builds release 1.1 and applies the change first.
-signoff: eco-sources eco eco-synth
-	status=0
-	$(ECO_SIGNOFF) --out $(ECO_SIGNOFF_OUT) || status=1
-	$(MAKE) --no-print-directory checks EM_RUN=$(ECO_SIGNOFF_OUT) || status=1
-	exit $$status
-
-# the same for release 1.1, the frozen design
+# the whole sign-off run, then the project's own checks on the same layout
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
-signoff-base: gds
+signoff: gds
 	status=0
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1
-	$(MAKE) --no-print-directory checks EM_RUN=$(SIGNOFF_OUT) CHECKS_BUILD=$(BUILD) CHECKS_DESIGN=$(DESIGN_JSON) \
-	  CHECKS_SPARES_USED= || status=1
+	$(MAKE) --no-print-directory checks EM_RUN=$(SIGNOFF_OUT) || status=1
 	exit $$status
 
-# The kit's whole DRC deck, extra and density rules included, on the
-# release's layout; it takes about an hour at this size. The density rules that only
+# The kit's whole DRC deck, extra and density rules included, on the same
+# layout; it takes about an hour at this size. The density rules that only
 # the chip's metal fill can meet are listed in signoff/chip_fill_rules, and
 # markers of those rules alone are accepted.
 DECK_CONFIG := signoff/$(TOP)_deck.toml
-DECK_OUT := $(ECO_BUILD)/signoff/$(TOP)-deck
+DECK_OUT := $(BUILD)/signoff/$(TOP)-deck
 DECK_FILL_RULES := signoff/chip_fill_rules
 
-drc-deck: eco
-	signoff run $(DECK_CONFIG) --only drc -j $(THREADS) -D build=$(ECO_BUILD) --out $(DECK_OUT) || true
+drc-deck: gds
+	signoff run $(DECK_CONFIG) --only drc -j $(THREADS) --out $(DECK_OUT) || true
 	python3 scripts/deck_verdict.py $(DECK_OUT)/report.json $(DECK_FILL_RULES)
 
-# continuous integration of release 1.2, release 1.1 built and the change
-# applied: every step runs, and the run fails if any failed
+# continuous integration: every step runs, and the run fails if any failed
 CI_DIR := $(BUILD)/ci
 
 ci:
@@ -273,10 +257,8 @@ ci:
 	    failed=$$((failed + 1))
 	  fi
 	}
-	step sources $(MAKE) --no-print-directory eco-sources
-	step function $(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(ECO_BUILD)/signoff/function
+	step function $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 	step flow $(MAKE) --no-print-directory gds
-	step eco $(MAKE) --no-print-directory eco eco-synth
 	# the placed layout where the flow got that far, else the synthesized netlist
 	if [ -f $(LAYOUT_DIR)/placed.def ]; then
 	  step early $(SIGNOFF) --early $(LAYOUT_DIR)/placed.def --out $(EARLY_OUT)
@@ -285,7 +267,6 @@ ci:
 	fi
 	step route-check python3 scripts/check_route.py --work $(FLOW_WORK)
 	step equiv $(MAKE) --no-print-directory equiv
-	step eco-logic $(ECO_SIGNOFF) --only equiv,frozen --out $(ECO_BUILD)/signoff/logic
 	step flow-logs $(MAKE) --no-print-directory flow-logs
 	step check-cases $(MAKE) --no-print-directory checks-cases
 	if [ -f scripts/check_floorplan.py ]; then
@@ -298,8 +279,7 @@ ci:
 .PHONY: flow-logs
 flow-logs:
 	@test -f $(SYNTH_DIR)/synth.log || { echo "no synthesis log"; exit 1; }
-	logs=$$(find $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(ECO_FLOW)/logs $(ECO_FLOW)/reports \
-	  -type f \( -name '*.log' -o -name '*.rpt' \) 2>/dev/null | sort)
+	logs=$$(find $(FLOW_WORK)/logs $(FLOW_WORK)/reports -type f \( -name '*.log' -o -name '*.rpt' \) 2>/dev/null | sort)
 	test -n "$$logs" || { echo "no flow logs"; exit 1; }
 	status=0
 	grep -H $(SYNTH_LOG_ERRORS) $(SYNTH_DIR)/synth.log && status=1

@@ -505,16 +505,10 @@ and at least +0.544 ns at every other endpoint. A fix within 256 um of a
 group therefore meets timing at any endpoint but those two, and one near
 the farthest cells needs a path with at least 0.65 ns of slack. Slack by control unit was not measured.
 
-Release 1.2 uses five spares of group 32 (``eco/line_error_spares``): the
-flop ``spare_g32_flop0``, two NAND2, one AOI21 and the MUX2. The group lies
-51 um from the middle of the cells that the change reads: the run register
-and its next state, the short-line and extra-beat terms of the sample
-writer, the STATUS select and bit 6 of the read data. The next group is
-220 um away. The flop's reset joins the net of the short-line counter's
-reset, and its scan data and enable join chain 7 between two of that
-counter's bits. The map in ``doc/spare_map.csv`` marks the used spares,
-and the run record "Line error flag in metal" gives the wires and their
-slack.
+Release 1.2 used five spares of group 32: the flop ``spare_g32_flop0``,
+two NAND2, one AOI21 and the MUX2, 51 um from the cells that the change
+reads (run record "Line error flag in metal"). Release 2.0 builds the same
+change from the RTL and leaves every spare unused.
 
 Checks
 ------

@@ -199,9 +199,8 @@ The project's own checks
      - every spare group holds the same 25 cells, fixed, with the cell,
        place and orientation of the placed layout, outputs open and inputs
        only on the group's tie nets (a flop's clock on a clock net), but
-       for the spares that a metal-only change lists as used
-       (``eco/line_error_spares``), each of which must have left its tie
-       nets
+       for the spares that a metal-only change lists as used, each of
+       which must have left its tie nets; the release lists none
      - ``tests/cases/spares/moved.def`` (one spare moved by a site),
        ``output_used.def`` (a spare output on a new net), the same with a
        list that leaves out the flop it drives
@@ -214,25 +213,14 @@ The project's own checks
      - a metal-only edit of spare cells passes the frozen check with
        ``base_layers``
      - the same edit with one cell moved by a site must fail it
-   * - ``make eco-paths``
-     - every setup and hold slack through a pin of the nets that the
-       change of release 1.2 joins is positive, in each mode at the slow
-       and fast corners, on sign-off's parasitics
-     - ``tests/cases/eco_paths`` (one negative setup slack)
-   * - ``make eco-tests-old``
-     - the bench of release 1.2 fails on release 1.1's RTL (sign-off's
-       bench) and routed netlist (sign-off's gatesim)
-     - the same bench on release 1.2, where both pass
 
 Release 1.2
 -----------
 
-Release 1.2 adds STATUS[6] LINE_ERROR, made in metal on the spare cells of
-release 1.1's routed database. The RTL, the bench and the model of release
-1.1 stay as they are, and the change is a set of patches in ``eco/`` that
-make applies to copies (``eco/line_error_rtl.patch`` and
-``eco/line_error_bench.patch``). Its sign-off configuration,
-``signoff/tarnow_pse_eco.toml``, names the changed copies as the design.
+Release 1.2 added STATUS[6] LINE_ERROR, made in metal on the spare cells of
+release 1.1's routed database, with the RTL and bench changes as patches
+applied to copies (at commit 0757f8d). Release 2.0 holds the change in
+``rtl/``, ``tb/`` and ``model/`` and builds it from the RTL.
 
 The bench checks bit 6 in every STATUS read that it already checked, and
 adds these cases to existing runs, since the bench is held to twelve runs.
@@ -265,14 +253,14 @@ adds these cases to existing runs, since the bench is held to twelve runs.
 
 On release 1.1's RTL the changed bench fails ``resets``, ``lines``,
 ``first_lines``, ``mbist`` and ``restart``, and every new check fails at
-least once; on the changed RTL all twelve runs pass. ``make
-eco-tests-old`` repeats this on release 1.1's routed netlist with sign-off's
+least once; on the changed RTL all twelve runs pass. Release 1.2's ``make
+eco-tests-old`` repeated this on release 1.1's routed netlist with sign-off's
 gatesim. The 24 single-bit faults of the new logic in ``tests/faults``
 (the set, clear, hold and read paths inverted or stuck, the reset value
-and the reset lost) are listed as ``[[fault]]`` entries of the change's
-sign-off configuration, and its faults check failed the bench on every
-one of them (24 of 24 in the whole sign-off of the clean build of release
-1.2). Two of them survived a first version of
+and the reset lost) are patches of ``rtl/`` listed as ``[[fault]]`` entries
+of the sign-off configuration, and the faults check failed the bench on
+every one of them (24 of 24 in the whole sign-off of the clean build of
+release 1.2, where they patched copies). Two of them survived a first version of
 the bench, a clear taken at BIST's T0 and a write of RUN = 0 while
 stopped, and the cases above were added for them.
 

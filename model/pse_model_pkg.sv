@@ -336,6 +336,27 @@ package pse_model_pkg;
       row[j / 8][j % 8] = int'(sign_extend(longint'(words[j / 3][10 * (j % 3) +: 10]), 10));
   endfunction
 
+  // status register
+
+  // An error at the edge of the write that sets RUN from 0 leaves the flag set.
+  function automatic bit line_error_next(bit flag, bit error, bit run_start);
+    if (error) return 1'b1;
+    if (run_start) return 1'b0;
+    return flag;
+  endfunction
+
+  function automatic bit [31:0] status_word(bit drained, bit bist_active, bit bist_done, bit bist_fail,
+                                            int line_count, bit line_error);
+    bit [31:0] word = '0;
+    word[0] = drained;
+    word[1] = bist_active;
+    word[2] = bist_done;
+    word[3] = bist_fail;
+    word[5:4] = 2'(line_count);
+    word[6] = line_error;
+    return word;
+  endfunction
+
   // sample stream
 
   function automatic void line_from_beats(const ref bit [95:0] beats [PIXELS], ref samples_t line [PIXELS]);

@@ -22,6 +22,7 @@ module pse_regs #(
   input  logic [1:0]   line_count,
   input  logic [15:0]  short_lines,
   input  logic [15:0]  extra_beats,
+  input  logic         line_error,
   input  logic         bist_active,
   input  logic         bist_end,
   input  logic         bist_done,
@@ -86,6 +87,8 @@ module pse_regs #(
   logic        ctrl_write;
   logic        ctrl_blocked;
   logic        late_err;
+  logic        run_start;
+  logic        line_error_flag;
   logic [11:0] field_mask;
   logic [11:0] field_next;
   logic [4:0]  light_index;
@@ -244,6 +247,25 @@ module pse_regs #(
     end
   end
 
+  // A line error at the edge of the write that starts a run sets the flag,
+  // so that the flag shows every error that LINE_ERRORS counts. The two
+  // cannot meet from the ports, which the assertion checks.
+  assign run_start = ctrl_write & ~bist_active & ~run & cap_wdata[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_error_flag <= 1'b0;
+    end else if (line_error) begin
+      line_error_flag <= 1'b1;
+    end else if (run_start) begin
+      line_error_flag <= 1'b0;
+    end
+  end
+
+  line_error_apart: assert property (
+    @(posedge clk) disable iff (!rst_n) !((line_error & run_start) === 1'b1)
+  );
+
   // the configuration gates also open during reset, so that a simulation
   // that starts in reset, with no edge on rst_n, still loads the reset values
   pse_clock_gate u_level_gate (
@@ -324,7 +346,7 @@ module pse_regs #(
   always_comb begin
     case (cap_addr)
       ADDR_CTRL: read_next = {31'd0, run};
-      ADDR_STATUS: read_next = {26'd0, line_count, bist_fail, bist_done, bist_active, drained};
+      ADDR_STATUS: read_next = {25'd0, line_error_flag, line_count, bist_fail, bist_done, bist_active, drained};
       ADDR_SHADOW_LEVEL: read_next = {20'd0, shadow_level};
       ADDR_SAT_LEVEL: read_next = {20'd0, sat_level};
       ADDR_T_SHADOW: read_next = {20'd0, t_shadow};

@@ -19,7 +19,8 @@ module pse_sample_writer (
   output logic         line_open,
   output logic         busy,
   output logic [15:0]  short_lines,
-  output logic [15:0]  extra_beats
+  output logic [15:0]  extra_beats,
+  output logic         line_error
 );
 
   logic        take;
@@ -78,6 +79,7 @@ module pse_sample_writer (
   assign beat_last = beat_next & (beat_count == 10'd1023);
   assign abandon_stop = ~run & ~input_valid & line_open;
   assign short_line = (beat_start & line_open) | abandon_stop;
+  assign line_error = short_line | beat_extra;
   assign beat = beat_start ? 10'd0 : beat_count;
   assign light = beat[9:7];
   assign group = beat[6:0];

@@ -91,6 +91,7 @@ module tarnow_pse #(
   logic          writer_busy;
   logic [15:0]   short_lines;
   logic [15:0]   extra_beats;
+  logic          line_error;
 
   logic [7:0]    bank_men;
   logic [7:0]    bank_wen;
@@ -224,6 +225,7 @@ module tarnow_pse #(
     .line_count(line_count),
     .short_lines(short_lines),
     .extra_beats(extra_beats),
+    .line_error(line_error),
     .bist_active(bist_active),
     .bist_end(bist_end),
     .bist_done(test_mbist_done),
@@ -266,7 +268,8 @@ module tarnow_pse #(
     .line_open(),
     .busy(writer_busy),
     .short_lines(short_lines),
-    .extra_beats(extra_beats)
+    .extra_beats(extra_beats),
+    .line_error(line_error)
   );
 
   pse_bank_reader u_bank_reader (

@@ -1,8 +1,7 @@
-# the release build unless another is named; release 1.1 is
-# CHECKS_BUILD=build CHECKS_DESIGN=design.json CHECKS_SPARES_USED=
-CHECKS_BUILD ?= $(ECO_BUILD)
-CHECKS_DESIGN ?= $(ECO_DESIGN)
-CHECKS_SPARES_USED ?= $(ECO_SPARES)
+# the release build unless another is named, with no spare cell in use
+CHECKS_BUILD ?= $(BUILD)
+CHECKS_DESIGN ?= $(DESIGN_JSON)
+CHECKS_SPARES_USED ?=
 CHECKS_DIR := $(CHECKS_BUILD)/checks
 CHECKS_THREADS := 4
 CHECKS_TIMEOUT := 300
@@ -191,13 +190,6 @@ checks-cases:
 	  echo "tests/cases/spares/output_used.def with $$list: $$verdict, $$expected expected"; \
 	  [ $$verdict = $$expected ] || status=1; \
 	done; \
-	verdict=pass; \
-	mkdir -p $(CHECKS_DIR); \
-	found=$$(python3 scripts/eco_paths.py tests/cases/eco_paths --modes func --corners slow_1p08V_125C \
-	  --table $(CHECKS_DIR)/eco_paths_case.tsv | grep -c '^FAIL: worst setup') || verdict=fail; \
-	echo "tests/cases/eco_paths: $$verdict with $${found:-no} negative setup slack, fail with 1 expected"; \
-	[ "$$found" = 1 ] || status=1; \
-	[ $$verdict = fail ] || status=1; \
 	verdict=pass; \
 	python3 scripts/check_route.py --work tests/cases/route_violations > /dev/null || verdict=fail; \
 	echo "tests/cases/route_violations: $$verdict, fail expected"; \

@@ -1,4 +1,4 @@
-POWER_DIR ?= $(ECO_BUILD)/power
+POWER_DIR ?= $(BUILD)/power
 POWER_THREADS := 4
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -6,10 +6,10 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/power.mk
 
 # the layout under analysis, the release build unless a saved copy is named
-POWER_DEF ?= $(ECO_BUILD)/layout/final.def
-POWER_NETLIST ?= $(ECO_BUILD)/flow/results/6_final.v
-POWER_SPEF_DIR ?= $(ECO_BUILD)/signoff/tarnow_pse/parasitics
-POWER_DESIGN ?= $(ECO_DESIGN)
+POWER_DEF ?= $(LAYOUT_DIR)/final.def
+POWER_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+POWER_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+POWER_DESIGN ?= $(DESIGN_JSON)
 
 # bench and models
 POWER_PERIOD_NS := 7.843

@@ -2,10 +2,10 @@ include tools/views.mk
 
 # The routed database that sign-off judged, and the DEF and GDS it read. A
 # saved copy of a layout keeps the DEF and GDS in its own layout folder.
-VIEWS_RESULTS ?= $(ECO_BUILD)/flow/results
-VIEWS_LAYOUT ?= $(firstword $(wildcard $(VIEWS_RESULTS)/layout) $(ECO_BUILD)/layout)
-VIEWS_DIR ?= $(ECO_BUILD)/views
-VIEWS_SIGNOFF ?= $(ECO_BUILD)/signoff/tarnow_pse
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_LAYOUT ?= $(firstword $(wildcard $(VIEWS_RESULTS)/layout) $(LAYOUT_DIR))
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
 VIEWS_THREADS := 4
 
 VIEWS_DB = $(VIEWS_RESULTS)/6_final.odb

@@ -1,7 +1,7 @@
-# Settings shared by the whole sign-off of the frozen design (tarnow_pse.toml),
-# the run of the kit's whole DRC deck (tarnow_pse_deck.toml) and the sign-off
-# of a metal-only change (tarnow_pse_eco.toml), which set their own design,
-# files and [decks].
+# Settings shared by the whole sign-off (tarnow_pse.toml), the run of the
+# kit's whole DRC deck (tarnow_pse_deck.toml) and the frozen check of the
+# metal-only trial (tarnow_pse_trial.toml), which set their own design, files
+# and [decks].
 include = "signoff/tarnow_pse.limits.toml"
 
 # the whole run has many long steps at this size

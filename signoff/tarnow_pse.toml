@@ -12,3 +12,101 @@ gds = "$build/layout/final.gds"
 # (make drc-deck).
 [decks]
 extra_rules = false
+
+# Single-bit faults of the LINE_ERROR logic, which the bench must catch
+
+[[fault]]
+patch = "tests/faults/line_error_clear_bist_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_clear_bist_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_clear_data_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_clear_data_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_clear_run_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_clear_run_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_clear_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_clear_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_clear_write_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_hold_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_hold_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_read_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_read_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_read_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_reset_value.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_set_and.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_set_condition_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_set_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_set_no_extra.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_set_no_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_set_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_set_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_error_set_value_inverted.patch"
+fails = "bench"

@@ -257,14 +257,21 @@
     load_config();
     load_rows(rows_for(0, 6));
 
-    // RUN rewritten while set
+    // RUN rewritten while set, after an extra beat has set LINE_ERROR
     fork
-      run_lines(0, 3);
+      axi_write(CTRL, 32'h1);
+      begin
+        wait_run_start();
+        drive_beat(1'b1, 1'b0, noise_beat());
+        for (int index = 0; index < 3; index++) send_line(index);
+        idle(1);
+      end
       begin
         wait (lines_done == 1 && line_open && line_beats == 200);
         axi_write(CTRL, 32'h1);
       end
     join
+    check_line_error(1'b1, "after CTRL written with RUN set while RUN is set");
 
     // stop and restart in mid-line, line 2 in the surface unit
     fork
@@ -277,6 +284,8 @@
     join
     send_line(4);
     send_line(5);
+    idle(1);
+    check_line_error(1'b1, "after extra beats that follow a restart");
 
     // Stop and restart just after the last beat of a line, whose pixel 0
     // then reaches the surface unit after the clear. It becomes the first
@@ -304,9 +313,40 @@
     send_line(1);
     idle(1);
     wait_outputs();
+
+    // Stop in mid-line and restart at the first edge at which the slave
+    // samples again. Beats go on until the edge before RUN takes effect, so
+    // no error follows the restart and LINE_ERROR must read clear.
+    begin
+      int starts = run_starts;
+      fork
+        begin
+          send_line(2, 0, 300);
+          while (run_starts == starts || core_edge + 2 < run_from) drive_beat(1'b1, 1'b0, noise_beat());
+          idle(1);
+        end
+        begin
+          wait (line_open && line_beats == 300);
+          axi_write(CTRL, 32'h0);
+          stop_handshake = axi_handshake_edge;
+          axi_at_once = 1'b1;
+          axi_write(CTRL, 32'h1);
+          axi_at_once = 1'b0;
+          if (axi_handshake_edge != stop_handshake + 12)
+            report_error($sformatf("bench: stop at %0d and restart at %0d, not at the first edge the slave allows",
+                                   stop_handshake, axi_handshake_edge));
+        end
+      join
+    end
+    check_line_error(1'b0, "after a restart at once after an abandoned line");
+    axi_read(LINE_ERRORS);
+    send_line(3);
+    drive_beat(1'b1, 1'b0, noise_beat());
+    idle(1);
+    wait_outputs();
     stop_and_drain();
     axi_read(LINE_ERRORS);
-    check_status(32'h21);
-    if (expected_short != 1 || expected_extra == 0)
+    check_status(32'h51);
+    if (expected_short != 2 || expected_extra == 0)
       report_error($sformatf("bench: %0d short lines and %0d extra beats", expected_short, expected_extra));
   endtask

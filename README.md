@@ -24,6 +24,15 @@ south of the datapath.
 | 1.1 | 0ab18c3 | spare cells for metal-only fixes, the kit's whole DRC deck, no cell that drives nothing |
 | 1.2 | aff130f | STATUS[6] LINE_ERROR, made in metal alone on release 1.1's routed database |
 
+Release 2.0 is in work. It is a base-layer respin of release 1.2, built
+from the RTL, with release 1.2's function, outline, pins and supply taps,
+more setup margin and more supply current margin. From this commit on, the
+repository builds release 2.0: `rtl/` holds the LINE_ERROR change, the
+testbench and model are release 1.2's, and release 1.2's metal-only build
+(`eco/`, the change's own sign-off configuration and its make targets)
+stands at 0757f8d, where it still builds. Every figure below is release
+1.2's until release 2.0 has a clean sign-off.
+
 Release 1.2 is commit aff130f. It adds STATUS[6] LINE_ERROR, which every
 short line and extra beat sets and which holds until the core reset or the
 CTRL write that sets RUN from 0, so that firmware can tell whether a run
@@ -122,11 +131,13 @@ check times the whole block as it is.
 
 ## RTL freeze
 
-The RTL is frozen at 71c8d7a and `rtl/` has not changed since. The one
-exception is release 1.2's STATUS[6] LINE_ERROR (0788b4c), which firmware
-needed to tell whether a run met a bad line, and which is a patch of three
-files (`eco/line_error_rtl.patch`) applied to a copy, built in metal on
-release 1.1's layout. The 3:2 outline that
+The RTL was frozen at 71c8d7a. The first exception is release 1.2's
+STATUS[6] LINE_ERROR (0788b4c), which firmware needed to tell whether a run
+met a bad line; it was a patch of three files applied to a copy and built
+in metal on release 1.1's layout, and release 2.0 folds the same change into
+`rtl/` (the commit that switches the build to release 2.0). Any later RTL
+change of release 2.0 is listed here with its commit and the path report
+that gave its reason. The 3:2 outline that
 62% utilization gives, in the steps of the floorplan chapter, is 2923.2 x
 1948.8 um, die_area_um2 = 5,696,732, which the locked limits hold as a
 goal. The routed standard-cell area is 1.928 mm2 in release 1.1, spare cells
@@ -283,32 +294,25 @@ density with the ten worst wires and vias of each rail (power chapter).
 
 ## Using the repository
 
-The test command, which CI runs, is `make ci`. It builds what release 1.2
-ships: it applies the change's patches to copies of the sources, runs the
-sign-off command on the changed design, testbench, mutants and coverage,
-runs the flow of release 1.1 at full size from synthesis to the merged GDS
-and the metal-only edit on its routed database, `signoff run --early` on
-the placed design, the router and slack check of the flow's result, the
-equivalence proof of the flow's last netlist against release 1.1's RTL, the
-tool-message scan of the flow and edit logs, the floorplan check and the
-failing cases of the project's own checks.
+The test command, which CI runs, is `make ci`. It runs the sign-off
+command on the design, testbench, mutants and coverage, the flow at full
+size from synthesis to the merged GDS, `signoff run --early` on the placed
+design, the router and slack check of the flow's result, the equivalence
+proof of the flow's last netlist against the RTL, the tool-message scan of
+the flow logs, the floorplan check and the failing cases of the project's
+own checks.
 
-`make signoff` rebuilds release 1.1 from a clean checkout to the GDS,
-applies the change (`make eco`), and runs the whole sign-off of release 1.2
-(`signoff/tarnow_pse_eco.toml`, with the frozen check against release 1.1)
-and the project's own checks (`make checks`) on the edited layout, in
-`build/eco/line_error`. `make signoff-base` does the same for release 1.1.
-`make views` and `make power-reports` then build the hand-off views and the
-power reports of release 1.2 from the same build, `make eco-paths` reports
-the slack through the changed nets, and `make eco-tests-old` runs the
-changed bench on release 1.1, where it must fail. `make drc-deck` runs the
-kit's whole DRC deck on the edited layout (about an hour), `make eco-trial`
-the metal-only trial on copies of release 1.1's routed database, and `make
-spare-map` writes the spare-cell map and its picture. `make picture` draws
-the layout picture. `build/` is the build folder, and results never go into
-the repository. A saved layout of release 1.1 can be judged with `signoff
-run signoff/tarnow_pse.toml -D build=FOLDER`, where FOLDER holds its
-`synth/` and `layout/` folders.
+`make signoff` rebuilds the block from a clean checkout to the GDS and runs
+the whole sign-off (`signoff/tarnow_pse.toml`) and the project's own checks
+(`make checks`) on the same layout. `make views` and `make power-reports`
+then build the hand-off views and the power reports from the same build.
+`make drc-deck` runs the kit's whole DRC deck on the layout (about an
+hour), `make eco-trial` the metal-only trial on copies of the routed
+database, and `make spare-map` writes the spare-cell map and its picture.
+`make picture` draws the layout picture. `build/` is the build folder, and
+results never go into the repository. A saved layout can be judged with
+`signoff run signoff/tarnow_pse.toml -D build=FOLDER`, where FOLDER holds
+its `synth/` and `layout/` folders.
 
 The project needs the `signoff` command, which judges what the project
 builds, OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 platform,
@@ -318,13 +322,12 @@ layout, simulation and equivalence tools described in
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL of release 1.1, one module a file |
-| `eco/` | release 1.2's change: the RTL and bench patches, the edit of the routed database, the spares it uses and the change to the synthesized netlist |
+| `rtl/` | the RTL, one module a file |
 | `model/`, `tb/` | the reference model and the testbench |
 | `constraints/` | SDC by mode, and the implementation SDC |
 | `flow/` | flow configuration and layout scripts |
 | `scripts/` | the project's own checks, the hand-off views, the power reports and the layout picture |
-| `tests/` | simulation harnesses of the own checks, their failing cases, and the planted faults of the change |
+| `tests/` | simulation harnesses of the own checks, their failing cases, and the planted faults of the LINE_ERROR logic |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification and reference manual (reStructuredText) |
 | `runs/` | the run table, the records of runs, and the sign-off record |
