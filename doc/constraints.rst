@@ -94,7 +94,7 @@ Modes
      - functional periods
      - 0
      - 0
-     - 0
+     - free, synchronized
    * - ``shift``
      - every clock at 40 ns
      - 1
@@ -186,7 +186,7 @@ synchronizers, so their ports have no input delay. Each is bounded instead:
    * - exception
      - from
      - reason
-   * - ``set_max_delay 4.0 -ignore_clock_latency``
+   * - ``set_max_delay 4.0 -ignore_clock_latency`` (10.0 in ``shift``)
      - ``rst_core_n``, ``rst_axi_n``, ``rst_fab_n``
      - the wire and buffer delay from the port is bounded, and nothing
        else of an asynchronous input is timed
@@ -196,20 +196,105 @@ synchronizers, so their ports have no input delay. Each is bounded instead:
        apply
 
 The bound of 4.0 ns is about half the core period. An assertion then
-reaches the first stage of every synchronizer within one core cycle. In
-shift the bound also covers the reset tree, which then reaches every flop
-of its domain through the bypass, and it leaves more than 30 ns of the
-40 ns period unused. Removal is not checked in shift, so the tester must
+reaches the first stage of every synchronizer within one core cycle. The
+shift mode sets 10.0 ns, a quarter of its 40 ns period, because there the
+bound also covers the reset tree, which reaches every flop of its domain
+through the bypass. Removal is not checked in shift, so the tester must
 change a reset only while the clocks are stopped.
 
-``test_mbist_en`` is held constant by case analysis in every mode, as the
-mode table requires, so it starts no path at sign-off and carries no
-exception there. An exception on it would match no path. Its bound is set
-in the implementation constraints below. No exception lies between two
-registers of one clock, and there is no multicycle path.
+``test_mbist_en`` is held by case analysis in ``shift`` and ``mbist``. In
+``func`` it may rise at any time and is taken through a two-flop
+synchronizer, so the ``func`` file gives it the same 4.0 ns maximum delay
+and hold false path as the resets. No exception lies between two registers
+of one clock, and there is no multicycle path.
 
 Each case analysis and each exception has its reason in a comment directly
 above it in the SDC.
+
+Endpoints under each exception
+------------------------------
+
+Each exception of a mode starts at the asynchronous inputs and ends at
+the pins that their paths reach. The table below gives these endpoints for
+release 1.2, from ``make exception-endpoints`` on the output of the whole
+sign-off run of ``make signoff`` on a clean clone of aff130f. It reads the
+effective SDC of each mode at the slow corner, with the routed layout,
+parasitics and SRAM views of that run. The false paths are left out while
+the paths are counted and the maximum delays are kept, because only the
+maximum delay times a path from a port without an input delay.
+
+In each mode the ``set_max_delay`` and the ``set_false_path -hold`` start
+at the same ports and cover the same endpoints, so one row stands for
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - bound (ns)
+     - from
+     - endpoints
+     - endpoint pins
+   * - ``func``, ``mbist``
+     - 4.0
+     - ``rst_core_n``
+     - 4
+     - ``RESET_B`` of ``u_core_reset.stage1`` and ``u_core_reset.stage2``,
+       ``A1`` of the bypass gates ``_152031_`` and ``_152032_``
+   * - ``func``, ``mbist``
+     - 4.0
+     - ``rst_axi_n``
+     - 3
+     - ``RESET_B`` of ``u_axi_reset.stage1`` and ``u_axi_reset.stage2``,
+       ``A1`` of the bypass gate ``_151514_``
+   * - ``func``, ``mbist``
+     - 4.0
+     - ``rst_fab_n``
+     - 3
+     - ``RESET_B`` of ``u_fab_reset.stage1`` and ``u_fab_reset.stage2``,
+       ``A1`` of the bypass gate ``_137071_``
+   * - ``func``
+     - 4.0
+     - ``test_mbist_en``
+     - 1
+     - ``D`` of ``u_mbist_sync.stage1``
+   * - ``shift``
+     - 10.0
+     - ``rst_core_n``
+     - 734
+     - 697 ``RESET_B``, 35 ``D`` of flops with a synchronous reset in
+       ``u_regs``, ``GATE`` of ``u_regs.u_light_gate`` and
+       ``u_regs.u_level_gate``
+   * - ``shift``
+     - 10.0
+     - ``rst_axi_n``
+     - 43
+     - 41 ``D`` of flops with a synchronous reset in ``u_axil_slave``,
+       ``RESET_B`` of ``u_axi_reset.stage1`` and ``u_axi_reset.stage2``
+   * - ``shift``
+     - 10.0
+     - ``rst_fab_n``
+     - 290
+     - 290 ``RESET_B``
+
+The bypass gates are the ``sg13g2_a21oi_1`` cells that pass a port reset
+around its synchronizer when ``test_mode`` is high. With ``test_mode`` at 0
+the path ends at their ``A1`` input, which the timer then reports as an
+endpoint of the maximum delay without a check. In ``mbist`` the BIST
+request is held at 1, so it starts no path and its exception is not in
+that mode's file.
+
+Summed over the two exceptions of each mode, the endpoints come to 22 in
+``func``, 2,134 in ``shift`` and 20 in ``mbist``, 2,176 in all. This is
+the figure that sign-off records for what the exceptions cover.
+
+The same run on the sign-off output of release 1.1 (0ab18c3) gives 2,174.
+The two added endpoints are one pin, ``spare_g32_flop0/RESET_B``, counted
+once under each exception of ``shift`` from ``rst_core_n``. The flop is the
+STATUS[6] LINE_ERROR register of release 1.2. In release 1.1 its reset was
+held low by its spare group's tie cell, and the metal change joined it to
+the core reset, which in ``shift`` reaches it through the bypass. No other
+endpoint was added or removed in any mode.
 
 Implementation constraints
 --------------------------
@@ -221,8 +306,8 @@ repaired at the functional periods, which are tighter than the shift
 period. ``test_mode``, ``test_se`` and ``test_mbist_en`` are static in every
 mode and reach all three domains. They get an input delay of 0 ns on
 ``clk_core``, so that no endpoint they reach is left unconstrained, and the
-same ``set_max_delay 4.0 -ignore_clock_latency`` and ``set_false_path
--hold`` as the resets, which override the clock relation towards
+``set_max_delay 10.0 -ignore_clock_latency`` of the shift mode's resets
+and a ``set_false_path -hold``, which override the clock relation towards
 ``clk_axi`` and ``clk_fab``.
 
 The flow reads the file before the clock tree with ideal clocks. It sources
