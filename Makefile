@@ -47,6 +47,7 @@ include scripts/views.mk
 include scripts/power.mk
 include scripts/abstract.mk
 include scripts/exceptions.mk
+include scripts/paths.mk
 
 # Each stage is keyed on a hash of the content of its inputs and of the
 # commands that build it, so a stage is redone when and only when these change.
