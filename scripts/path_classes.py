@@ -24,7 +24,7 @@ HEADER_LINES = [
 ]
 POINT = re.compile(r"^(?P<numbers>[\s\d.\-]+?)\s+(?P<edge>[\^v])\s+(?P<name>\S+)(?:\s+\((?P<cell>[^)]+)\))?$")
 STEP = re.compile(r"^\s+(?P<increment>-?[\d.]+)\s+(?P<time>-?[\d.]+)\s+(?P<what>clock \S+ \((?:rise|fall) edge\)|clock source latency"
-                  r"|clock uncertainty|clock reconvergence pessimism|library setup time|input external delay"
+                  r"|clock uncertainty|inter-clock uncertainty|clock reconvergence pessimism|library setup time|input external delay"
                   r"|output external delay|clock network delay \(propagated\))$")
 TOTAL = re.compile(r"^\s+(?P<time>-?[\d.]+)\s+(?P<what>data arrival time|data required time)$")
 SLACK = re.compile(r"^\s+(?P<slack>-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)$")
