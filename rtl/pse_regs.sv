@@ -1,5 +1,6 @@
 module pse_regs #(
-  parameter int REFITS = 2
+  parameter int REFITS = 2,
+  parameter int WORD_COPIES = REFITS > 1 ? 4 : 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -43,7 +44,7 @@ module pse_regs #(
   output logic         cfg_tab_wen,
   output logic         cfg_tab_ren,
   output logic [7:0]   cfg_tab_addr,
-  output logic [127:0] cfg_tab_din,
+  output logic [64*WORD_COPIES-1:0] cfg_tab_din,
   output logic [63:0]  cfg_tab_bm,
   input  logic [719:0] tab_q
 );
@@ -99,7 +100,7 @@ module pse_regs #(
   logic [31:0] read_next;
   logic [31:0] read_data;
   logic [29:0] table_word;
-  logic [29:0] table_word_q [2];
+  logic [29:0] table_word_q [WORD_COPIES];
   logic [3:0]  table_strobe_q;
   logic        table_upper_q;
   logic [59:0] table_bm;
@@ -194,14 +195,22 @@ module pse_regs #(
 
   // The strobes are registered once and fanned out to both halves after the
   // flops, so that few nets cross into the macro channels. The word is
-  // registered once for each macro column, because one copy driving all
-  // twelve table macros missed setup at the far ones against their early clock.
+  // registered once for each group of table macros (copy 0, copy 1, and each
+  // half of copy 2), so that each copy can be placed beside its macros,
+  // because one copy for a whole column missed setup at the far macros
+  // against their early clock.
   always_ff @(posedge capture_clk) begin
     cfg_tab_addr <= req_addr[12:5];
-    table_word_q[0] <= table_word;
-    table_word_q[1] <= table_word;
     table_strobe_q <= req_wstrb;
     table_upper_q <= req_addr[2];
+  end
+
+  for (genvar copy = 0; copy < WORD_COPIES; copy++) begin : g_word
+    always_ff @(posedge capture_clk) begin
+      table_word_q[copy] <= table_word;
+    end
+
+    assign cfg_tab_din[64 * copy +: 64] = {4'h0, table_word_q[copy], table_word_q[copy]};
   end
 
   for (genvar bit_index = 0; bit_index < 30; bit_index++) begin : g_lane
@@ -209,8 +218,6 @@ module pse_regs #(
     assign table_bm[bit_index + 30] = table_strobe_q[bit_index / 8] & table_upper_q;
   end
 
-  assign cfg_tab_din[63:0] = {4'h0, table_word_q[0], table_word_q[0]};
-  assign cfg_tab_din[127:64] = {4'h0, table_word_q[1], table_word_q[1]};
   assign cfg_tab_bm = {4'h0, table_bm};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -313,13 +320,15 @@ module pse_regs #(
     .gclk(light_clk)
   );
 
+  // each entry merges the write with its own value, so that the read
+  // multiplexer stays off the write path to the 288 light flops
   always_ff @(posedge light_clk or negedge rst_n) begin
     if (!rst_n) begin
       light <= '0;
     end else begin
       for (int entry = 0; entry < 24; entry++) begin
         if (light_index == 5'(entry)) begin
-          light[12 * entry +: 12] <= field_next;
+          light[12 * entry +: 12] <= (light[12 * entry +: 12] & ~field_mask) | (cap_wdata & field_mask);
         end
       end
     end

@@ -79,7 +79,7 @@ module tarnow_pse #(
   logic          cfg_tab_wen;
   logic          cfg_tab_ren;
   logic [7:0]    cfg_tab_addr;
-  logic [127:0]  cfg_tab_din;
+  logic [64*(REFITS > 1 ? 4 : 2)-1:0] cfg_tab_din;
   logic [63:0]   cfg_tab_bm;
 
   logic [7:0]    wr_men;
@@ -734,7 +734,7 @@ module tarnow_pse #(
       .wen(cfg_tab_wen),
       .ren(cfg_tab_select ? cfg_tab_ren : tab_ren[2]),
       .addr(cfg_tab_select ? cfg_tab_addr : tab_addr[23:16]),
-      .din(cfg_tab_din[63:0]),
+      .din(cfg_tab_din[191:128]),
       .bm(cfg_tab_bm),
       .bist_en(bist_en),
       .bist_men(bist_men_small[0]),
@@ -753,7 +753,7 @@ module tarnow_pse #(
       .wen(cfg_tab_wen),
       .ren(cfg_tab_select ? cfg_tab_ren : tab_ren[2]),
       .addr(cfg_tab_select ? cfg_tab_addr : tab_addr[23:16]),
-      .din(cfg_tab_din[63:0]),
+      .din(cfg_tab_din[191:128]),
       .bm(cfg_tab_bm),
       .bist_en(bist_en),
       .bist_men(bist_men_small[0]),
@@ -772,7 +772,7 @@ module tarnow_pse #(
       .wen(cfg_tab_wen),
       .ren(cfg_tab_select ? cfg_tab_ren : tab_ren[2]),
       .addr(cfg_tab_select ? cfg_tab_addr : tab_addr[23:16]),
-      .din(cfg_tab_din[127:64]),
+      .din(cfg_tab_din[255:192]),
       .bm(cfg_tab_bm),
       .bist_en(bist_en),
       .bist_men(bist_men_small[1]),
@@ -791,7 +791,7 @@ module tarnow_pse #(
       .wen(cfg_tab_wen),
       .ren(cfg_tab_select ? cfg_tab_ren : tab_ren[2]),
       .addr(cfg_tab_select ? cfg_tab_addr : tab_addr[23:16]),
-      .din(cfg_tab_din[127:64]),
+      .din(cfg_tab_din[255:192]),
       .bm(cfg_tab_bm),
       .bist_en(bist_en),
       .bist_men(bist_men_small[1]),
