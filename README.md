@@ -22,7 +22,7 @@ south of the datapath.
 |---|---|---|
 | 1.0 | ceca43f | the signed-off block, hand-off views and power reports |
 | 1.1 | 0ab18c3 | spare cells for metal-only fixes, the kit's whole DRC deck, no cell that drives nothing |
-| 1.2 | aff130f | STATUS[6] LINE_ERROR, made in metal alone on release 1.1's routed database |
+| 1.2 | 0757f8d | STATUS[6] LINE_ERROR, made in metal alone on release 1.1's routed database (layout as cut at aff130f) |
 
 Release 2.0 is in work. It is a base-layer respin of release 1.2, built
 from the RTL, with release 1.2's function, outline, pins and supply taps,
@@ -33,7 +33,18 @@ testbench and model are release 1.2's, and release 1.2's metal-only build
 stands at 0757f8d, where it still builds. Every figure below is release
 1.2's until release 2.0 has a clean sign-off.
 
-Release 1.2 is commit aff130f. It adds STATUS[6] LINE_ERROR, which every
+Release 1.2 is commit 0757f8d. `make signoff` on a clean clone of it, with
+no lock folder beside it, rebuilt release 1.1 from the RTL, applied the
+metal-only change and gave `SIGNOFF PASS` (31 passed, `record` and `faults`
+among them; `lock`, `rebuilt` and `levels` not applicable), and the
+project's own checks gave 9 passed, 0 failed; it ran alone but for short
+layout runs, and took 56 minutes with `make views` after it on the same
+build. That build's LEF abstract is the reference view
+`views/reference/tarnow_pse_1_2.lef`. The layout is the one cut at aff130f,
+whose own clean run is described next; the later commits up to 0757f8d add
+the record of its exception figures and documents only.
+
+Release 1.2 was cut at aff130f. It adds STATUS[6] LINE_ERROR, which every
 short line and extra beat sets and which holds until the core reset or the
 CTRL write that sets RUN from 0, so that firmware can tell whether a run
 met a bad line (interface chapter). It is built in metal alone: `make`
