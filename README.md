@@ -37,9 +37,11 @@ Release 1.2 is commit 0757f8d. `make signoff` on a clean clone of it, with
 no lock folder beside it, rebuilt release 1.1 from the RTL, applied the
 metal-only change and gave `SIGNOFF PASS` (31 passed, `record` and `faults`
 among them; `lock`, `rebuilt` and `levels` not applicable), and the
-project's own checks gave 9 passed, 0 failed; it ran alone but for short
-layout runs, and took 56 minutes with `make views` after it on the same
-build. That build's LEF abstract is the reference view
+project's own checks gave 9 passed, 0 failed. It took 66 minutes with
+`make views` after it on the same build. No other whole sign-off ran beside
+it, but it shared the machine with more than one other run (a CI run, layout
+runs and timing sessions), where one other run was the aim; memory stayed
+above 4 GB free. That build's LEF abstract is the reference view
 `views/reference/tarnow_pse_1_2.lef`. The layout is the one cut at aff130f,
 whose own clean run is described next; the later commits up to 0757f8d add
 the record of its exception figures and documents only.
