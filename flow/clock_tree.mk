@@ -11,5 +11,7 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Sign-off extracts the slow corner at maximum RC and found a register path
 # 0.29 ns short that the flow's own extraction still met, so setup is
-# repaired with a margin.
-export SETUP_SLACK_MARGIN = 0.1
+# repaired with a margin. Placement parasitics read paths into the macros
+# over 1 ns kinder than the routed layout, so size-1 drivers on long wires
+# stayed out of repair at 0.1 ns; 0.3 ns takes them in.
+export SETUP_SLACK_MARGIN = 0.3

@@ -27,6 +27,38 @@ source $::env(PSE_FLOW_SDC)
 set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 set_clock_uncertainty -hold 0.15 [get_pins -of_objects $macros -filter "name =~ A*CLK"]
 
+# Registers that capture an input port get 0.05 ns more hold margin. With the
+# flow's margin alone the sample inputs ended at +0.043 ns at the fast corner
+# in sign-off, under the +0.068 ns of release 1.2.
+# The registers are found through the port buffers and any repeaters.
+set port_clock_pins {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(smp_|s_axil_|pt_in)} [$bterm getName]]} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend port_clock_pins "[$inst getName]/CLK"
+      } elseif {[regexp {^sg13g2_buf_} $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[regexp {^sg13g2_inv_} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+puts "hold margin: [llength $port_clock_pins] clock pins of registers behind the data inputs"
+set_clock_uncertainty -hold 0.1 [get_pins $port_clock_pins]
+
 # The trunk's first-tier buffers keep two sites clear on each side, so that
 # the trunk's wide stubs and their vias have room beside the input pins.
 set trunk_loads {}
