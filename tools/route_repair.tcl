@@ -2,10 +2,12 @@
 # routed and extracted again. The flow's timing aims at sign-off's reading
 # (set in floorplan.tcl), which extracts the slow corner at maximum RC. Setup
 # repair changes only cells of failing paths, because sizing every cell again
-# on a routed block undid buffers that slew limits needed.
+# on a routed block undid buffers that slew limits needed. The setup margin
+# of 0.4 ns covers the 0.2 to 0.3 ns by which the flow's routed timing reads
+# below sign-off, so that paths under about +0.66 ns at sign-off are repaired.
 remove_fillers
 
-repair_routed_timing -setup_margin 0.1 -hold_margin 0.05 \
+repair_routed_timing -setup_margin 0.4 -hold_margin 0.05 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -repair_args {-few_cells -skip_buffer_removal} \
   -design_args {-slew_margin 10 -cap_margin 10} \
