@@ -336,3 +336,66 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - -
      - 0
      - 1.93
+   * - :doc:`029_repair_trace`
+     - 6618e47, clean clone
+     - ``make gds``
+     - 0.11
+     - 0.00
+     - 0.067
+     - 20
+     - 0
+     - 1.92
+   * - :doc:`029_repair_trace`
+     - 5017ecc, clean clone
+     - ``make gds``
+     - 0.13
+     - 0.00
+     - 0.051
+     - 25
+     - 0
+     - 1.93
+   * - :doc:`029_repair_trace`
+     - 5017ecc, tap patch 28 um deep
+     - ``make gds``, the routed layout of 5017ecc but the patches
+     - 0.13
+     - 0.00
+     - 0.051
+     - 25
+     - 0
+     - 1.93
+   * - :doc:`029_repair_trace`
+     - 5017ecc, detailed placement seed 2
+     - sign-off ``slack``
+     - 0.46
+     - 0.00
+     - 0.055
+     - 24
+     - 0
+     - 1.94
+   * - :doc:`029_repair_trace`
+     - 5017ecc, detailed placement seed 3
+     - sign-off ``slack``
+     - 0.46
+     - 0.00
+     - 0.022
+     - 24
+     - 1
+     - 1.95
+   * - :doc:`029_repair_trace`
+     - 6618e47 or 5017ecc, no routing-room aim in detailed placement
+     - sign-off ``slack``
+     - 0.45
+     - 0.00
+     - 0.053
+     - 22
+     - 0
+     - 1.92
+   * - :doc:`029_repair_trace`
+     - 6618e47, patches of 5017ecc drawn after detailed placement
+     - sign-off ``slack``
+     - 0.50
+     - 0.00
+     - 0.068
+     - 20
+     - 0
+     - 1.92
