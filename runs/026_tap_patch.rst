@@ -86,11 +86,14 @@ slit 1.06 mA.
      - +0.068
 
 The patch changes TopMetal1 only. Every stage after the floorplan ran
-again, and the placement came out the same, cell for cell. The clock-tree
-stage did not: its repair took another course, and the routed layout has
-2,231 more cells other than fill (6,706 ``remap`` cells against 2,933, 200
-more clock buffers, 405 fewer hold buffers) for 6,078 um2 more area
-(+0.13%). The cause of that difference was not traced. The worst setup path
+again. Global placement came out the same, cell for cell, and this record
+first said so of the whole placement, which was wrong: detailed
+placement's improvement pass placed 89,987 cells differently, because its
+routing-room estimate counts the deeper patches (run record "Repair trace
+between two builds of release 1.1"). The clock-tree stage's repair then
+took another course, and the routed layout has 2,231 more cells other than
+fill (6,706 ``remap`` cells against 2,933, 107 more clock buffers, 405
+fewer hold buffers) for 6,078 um2 more area (+0.13%). The worst setup path
 is now a register-file flop to the data input of ``g_copy2.u_table2_1`` in
 the south-west corner, whose first inverter (``sg13g2_inv_1``) drives 213 fF
 at a 1.25 ns slew. The next path has +0.544 ns. That path was not repaired.
