@@ -89,8 +89,8 @@ The patch changes TopMetal1 only. Every stage after the floorplan ran
 again. Global placement came out the same, cell for cell, and this record
 first said so of the whole placement, which was wrong: detailed
 placement's improvement pass placed 89,987 cells differently, because its
-routing-room estimate counts the deeper patches (run record "Repair trace
-between two builds of release 1.1"). The clock-tree stage's repair then
+routing-room estimate counts the deeper patches (run record "Trace of
+the tree-stage repair between the two cuts of release 1.1"). The clock-tree stage's repair then
 took another course, and the routed layout has 2,231 more cells other than
 fill (6,706 ``remap`` cells against 2,933, 107 more clock buffers, 405
 fewer hold buffers) for 6,078 um2 more area (+0.13%). The worst setup path
