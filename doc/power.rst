@@ -207,7 +207,16 @@ Electromigration
 ``check-em`` judges the grid currents of the analysis above, scaled by 1.25,
 against the derated limits. A wire is judged at its narrowest shape along
 each solver segment, and a via array by its current shared over its cuts.
-Every class passes at the typical corner:
+A Metal1 rail and the cell supply pins drawn on or beside it are one
+conductor. The rows that run along it are summed at every point, and the sum
+is judged over the width of the rail and of the pin shapes that run along
+it, while a pin finger that only crosses the rail adds no width. A row that
+crosses the rail through a finger carries rail current that the solver
+turns through the cell's pin, because it joins every node of a pin to the
+cell's terminal, so it is judged over the rail's width at that point, and
+its figure in the finger's own width is printed. Rows in a cell pin that
+touches no rail are listed with their cells and not judged. Every class
+passes at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -239,10 +248,10 @@ that brings the current down from a trunk or strap, at (807.2, 502.7) on
 VSS and (846.5, 514.1) on VDD, both in the west part of the datapath. The
 worst Metal5 segments are strap ends beside the middle taps. The analysis
 finds no current in Metal2 or Metal3 wires, which the grid uses only inside
-its via stacks. Rows that lie in the standard cells' own supply pins
-(324,007 on VDD and 439,410 on VSS) are counted but not judged. The worst of
-them reads 128.8% of the Metal1 limit on VDD and 108.4% on VSS, in the same
-rows as the worst rail segments.
+its via stacks. The figures above were read before the rails and pins were
+judged as one conductor, when 324,007 rows on VDD and 439,410 on VSS that lie
+in the cells' pins alone were only counted. The run record "Rail and pin
+current density" gives the judged figures of release 1.2.
 
 A via array is listed once for each cut layer, so a stack of Via1 to Via4
 fills four rows.

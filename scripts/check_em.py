@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Supply current density of the grid currents against the technology LEF's DC limits."""
 import argparse
+import bisect
 import collections
 import csv
 import math
@@ -57,26 +58,178 @@ def inside(rect, x, y):
     return rect[0] - TOLERANCE <= x <= rect[2] + TOLERANCE and rect[1] - TOLERANCE <= y <= rect[3] + TOLERANCE
 
 
+def touching(first, second):
+    return (first[0] <= second[2] + TOLERANCE and second[0] <= first[2] + TOLERANCE
+            and first[1] <= second[3] + TOLERANCE and second[1] <= first[3] + TOLERANCE)
+
+
+def probes(rect):
+    return ((rect[0], rect[1]), (rect[2], rect[3]), (rect[0], rect[3]), (rect[2], rect[1]),
+            ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2))
+
+
+class Rails:
+    """Grid rails of one net and layer, each with the cell pins on or beside it."""
+
+    def __init__(self, shapes):
+        self.index = Shapes()
+        self.axis = {}
+        self.spans = collections.defaultdict(list)
+        self.sorted_spans = {}
+        self.longest = {}
+
+        rails = [(rect, 0 if rect[2] - rect[0] > rect[3] - rect[1] else 1)
+                 for kind, rect, _ in shapes if kind == "wire" and rect[2] - rect[0] != rect[3] - rect[1]]
+        parent = list(range(len(rails)))
+
+        def root(item):
+            while parent[item] != item:
+                parent[item] = parent[parent[item]]
+                item = parent[item]
+            return item
+
+        near = Shapes()
+        for number, (rect, axis) in enumerate(rails):
+            for x, y in probes(rect):
+                for other in near.around(axis, x, y):
+                    if touching(rect, other) and rails[other[4]][1] == axis:
+                        parent[root(other[4])] = root(number)
+            near.add(axis, rect + (number,))
+        for number, (rect, axis) in enumerate(rails):
+            self.attach(root(number), axis, "rail", rect)
+
+        # every shape of one cell pin joins the rail that one of them touches
+        cells = collections.defaultdict(list)
+        for kind, rect, owner in shapes:
+            if kind == "pin":
+                cells[owner or rect].append(rect)
+        for owner, rects in cells.items():
+            rail = None
+            for rect in rects:
+                for x, y in probes(rect):
+                    for held in self.index.around("rail", x, y):
+                        if touching(rect, held):
+                            rail = held[4]
+                            break
+                    if rail is not None:
+                        break
+                if rail is not None:
+                    break
+            if rail is None:
+                continue
+            for rect in rects:
+                self.attach(rail, self.axis[rail], "pin", rect)
+
+    def attach(self, rail, axis, kind, rect):
+        self.axis[rail] = axis
+        self.index.add(kind, rect + (rail,))
+        along = (rect[axis], rect[axis + 2])
+        across = (rect[1 - axis], rect[3 - axis])
+        # A shape that runs along the rail widens it. A pin finger that only
+        # crosses the rail adds no width, as its length along the rail is
+        # shorter than its own width.
+        if along[1] - along[0] >= across[1] - across[0]:
+            self.spans[rail].append((along, across))
+
+    def width_at(self, rail, along):
+        """Width of the rail and the pin shapes that run along it, at one point along it."""
+        if rail not in self.sorted_spans:
+            self.sorted_spans[rail] = sorted(self.spans[rail])
+            self.longest[rail] = max(span[0][1] - span[0][0] for span in self.spans[rail])
+        spans = self.sorted_spans[rail]
+        first = bisect.bisect_left(spans, ((along - self.longest[rail] - TOLERANCE,),))
+        last = bisect.bisect_right(spans, ((along + TOLERANCE, math.inf),))
+        merged = 0.0
+        low = high = None
+        for across in sorted(span[1] for span in spans[first:last] if span[0][1] >= along - TOLERANCE):
+            if high is None or across[0] > high + TOLERANCE:
+                if high is not None:
+                    merged += high - low
+                low, high = across
+            else:
+                high = max(high, across[1])
+        if high is not None:
+            merged += high - low
+        return merged
+
+    def find(self, points):
+        for kind in ("rail", "pin"):
+            for x, y in points:
+                for rect in self.index.around(kind, x, y):
+                    if inside(rect, x, y):
+                        return rect[4]
+        return None
+
+    def judge(self, rail, rows):
+        """Worst summed current over width along each (start, end, current) row of a rail."""
+        points = sorted({value for start, end, _ in rows for value in (start, end)}
+                        | {value for along, _ in self.spans[rail] for value in along})
+        position = {value: number for number, value in enumerate(points)}
+        summed = [0.0] * len(points)
+        for start, end, current in rows:
+            summed[position[start]] += current
+            summed[position[end]] -= current
+        for number in range(1, len(points)):
+            summed[number] += summed[number - 1]
+
+        starts = collections.defaultdict(list)
+        for along, across in self.spans[rail]:
+            starts[position[along[0]]].append((along, across))
+        active = []
+        width = [0.0] * len(points)
+        for number in range(len(points) - 1):
+            active = [span for span in active if span[0][1] > points[number] + TOLERANCE] + starts.get(number, [])
+            merged = 0.0
+            low = high = None
+            for across in sorted(span[1] for span in active if span[0][1] >= points[number + 1] - TOLERANCE):
+                if high is None or across[0] > high + TOLERANCE:
+                    if high is not None:
+                        merged += high - low
+                    low, high = across
+                else:
+                    high = max(high, across[1])
+            if high is not None:
+                merged += high - low
+            width[number] = merged
+
+        judged = []
+        for start, end, _ in rows:
+            best = (-1.0, None)
+            for number in range(position[start], position[end]):
+                if width[number] > 0.0 and summed[number] / width[number] > best[0]:
+                    best = (summed[number] / width[number], number)
+            if best[1] is None:
+                judged.append(None)
+            else:
+                number = best[1]
+                judged.append((summed[number], width[number], points[number], points[number + 1]))
+        return judged
+
+
 def read_shapes(path):
     wires = Shapes()
     vias = Shapes()
     pins = Shapes()
+    plain = collections.defaultdict(list)
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 7:
+            if len(fields) not in (7, 9):
                 raise ValueError(f"{path}:{number}: not a shape line")
             kind, net, layer = fields[:3]
-            rect = tuple(float(value) for value in fields[3:])
+            rect = tuple(float(value) for value in fields[3:7])
+            owner = tuple(fields[7:])
             if kind == "wire":
                 wires.add((net, layer), rect)
+                plain[(net, layer)].append((kind, rect, owner))
             elif kind == "pin":
-                pins.add((net, layer), rect)
+                pins.add((net, layer), rect + owner)
+                plain[(net, layer)].append((kind, rect, owner))
             elif kind.startswith("via"):
                 vias.add((net, layer), rect + (int(kind[3:]),))
             else:
                 raise ValueError(f"{path}:{number}: unknown shape kind {kind}")
-    return wires, vias, pins
+    return wires, vias, pins, plain
 
 
 def main():
@@ -104,7 +257,7 @@ def main():
         item(False, f"no grid currents at {path}")
     try:
         layers = read_lef(arguments.lef)
-        wires, vias, pins = read_shapes(arguments.shapes)
+        wires, vias, pins, plain = read_shapes(arguments.shapes)
     except (OSError, ValueError) as error:
         item(False, f"inputs not read: {error}")
         print(f"{passed} passed, {failed} failed")
@@ -135,8 +288,21 @@ def main():
         unread = []
         unmatched = collections.Counter()
         rows = 0
-        cell_rows = 0
-        cell_worst = (0.0, "")
+        rails = {}
+        rail_rows = collections.defaultdict(list)
+        kinds = collections.Counter()
+        away = []
+        across_worst = (0.0, "", "")
+
+        def record(name, key, ratio, where):
+            # each wire shape or rail is listed once, at its worst segment
+            if ratio > wire_worst.get((name, key), (0.0, ""))[0]:
+                wire_worst[(name, key)] = (ratio, where)
+            if ratio > worst.get(name, (0.0, ""))[0]:
+                worst[name] = (ratio, where)
+            if ratio > 1.0:
+                over[name].append((ratio, where))
+
         with open(path) as stream:
             reader = csv.reader(stream)
             header = next(reader, None)
@@ -188,52 +354,99 @@ def main():
                                 shape = here_shape
                         return width, shape
 
-                    width, shape = narrowest((wires,))
-                    if width <= 0.0:
-                        # A segment that leaves the grid's wires for a standard
-                        # cell's own supply pin lies in the library's metal. It
-                        # is counted and its worst density reported, not judged.
-                        width, _ = narrowest((wires, pins))
-                        if width > 0.0:
-                            ratio = milliamps / (limits[layer0] * width)
-                            cell_rows += 1
-                            if ratio > cell_worst[0]:
-                                cell_worst = (ratio, f"{milliamps:.3f} mA in {width:g} um at ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
+                    # A rail and the cell pins on or beside it are one
+                    # conductor. Rows along it are summed over their union
+                    # later, and a row across it is judged at its own shape.
+                    if (net, layer0) not in rails:
+                        shapes = plain.get((net, layer0), [])
+                        rails[(net, layer0)] = Rails(shapes) if any(kind == "pin" for kind, _, _ in shapes) else None
+                    rail = None
+                    if rails[(net, layer0)] is not None:
+                        rail = rails[(net, layer0)].find((((x0 + x1) / 2, (y0 + y1) / 2), (x0, y0), (x1, y1)))
+                    if rail is not None:
+                        axis = rails[(net, layer0)].axis[rail]
+                        start, end = sorted(((x0, y0)[axis], (x1, y1)[axis]))
+                        if end - start > TOLERANCE:
+                            rail_rows[(layer0, rail)].append((start, end, milliamps, (x0, y0, x1, y1)))
                             continue
-                        unmatched[layer0] += 1
-                        if unmatched[layer0] <= 3:
-                            print(f"  no {layer0} shape of {net} holds ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
+                        # A row across the rail runs from a finger of a cell's
+                        # pin into the rail or on into a finger on its other
+                        # side. The solver joins every node of a pin to the
+                        # cell's terminal, so such a row carries rail current
+                        # that turns through the pin there, far above what
+                        # the cell draws. It is judged as rail current over
+                        # the rail's width at that point, and its figure in
+                        # the finger's own width is printed.
+                        width = rails[(net, layer0)].width_at(rail, start)
+                        finger, shape = narrowest((wires, pins))
+                        if width > 0.0 and finger > 0.0:
+                            kinds["across"] += 1
+                            record(layer0, ("across", shape[:4]), milliamps / (limits[layer0] * width),
+                                   f"{milliamps:.3f} mA in {width:g} um across a rail at ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
+                            ratio = milliamps / (limits[layer0] * finger)
+                            if ratio > across_worst[0]:
+                                across_worst = (ratio, f"{milliamps:.3f} mA in {finger:g} um at ({x0:g}, {y0:g})-({x1:g}, {y1:g})",
+                                                " ".join(shape[4:]) or "an unnamed cell")
+                            continue
+
+                    width, shape = narrowest((wires,))
+                    if width > 0.0:
+                        record(layer0, shape, milliamps / (limits[layer0] * width),
+                               f"{milliamps:.3f} mA in {width:g} um at ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
                         continue
-                    ratio = milliamps / (limits[layer0] * width)
-                    where = f"{milliamps:.3f} mA in {width:g} um at ({x0:g}, {y0:g})-({x1:g}, {y1:g})"
-                    name = layer0
-                    # each wire shape is listed once, at its worst segment
-                    if ratio > wire_worst.get((layer0, shape), (0.0, ""))[0]:
-                        wire_worst[(layer0, shape)] = (ratio, where)
-                else:
-                    cut = between.get(frozenset((layer0, layer1)))
-                    if cut is None or cut not in limits:
-                        unmatched[f"{layer0}-{layer1} (no cut layer)"] += 1
+
+                    # A row in a cell's own supply pin away from every rail
+                    # carries the cell's own current in the library's metal,
+                    # so it is reported with its cell, not judged.
+                    width, shape = narrowest((wires, pins))
+                    if width > 0.0:
+                        away.append((milliamps / (limits[layer0] * width),
+                                     f"{milliamps:.3f} mA in {width:g} um at ({x0:g}, {y0:g})-({x1:g}, {y1:g})",
+                                     " ".join(shape[4:]) or "an unnamed cell"))
                         continue
-                    found = None
-                    for x, y in ((x0, y0), (x1, y1), ((x0 + x1) / 2, (y0 + y1) / 2)):
-                        for rect in vias.around((net, cut), x, y):
-                            grown = (rect[0] - 1.0, rect[1] - 1.0, rect[2] + 1.0, rect[3] + 1.0)
-                            if inside(grown, x, y):
-                                found = rect
-                                break
-                        if found:
-                            break
-                    if found is None:
-                        unmatched[cut] += 1
-                        continue
-                    via_current[(cut, found)] += milliamps
+                    unmatched[layer0] += 1
+                    if unmatched[layer0] <= 3:
+                        print(f"  no {layer0} shape of {net} holds ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
                     continue
 
-                if ratio > worst.get(name, (0.0, ""))[0]:
-                    worst[name] = (ratio, where)
-                if ratio > 1.0:
-                    over[name].append((ratio, where))
+                cut = between.get(frozenset((layer0, layer1)))
+                if cut is None or cut not in limits:
+                    unmatched[f"{layer0}-{layer1} (no cut layer)"] += 1
+                    continue
+                found = None
+                for x, y in ((x0, y0), (x1, y1), ((x0 + x1) / 2, (y0 + y1) / 2)):
+                    for rect in vias.around((net, cut), x, y):
+                        grown = (rect[0] - 1.0, rect[1] - 1.0, rect[2] + 1.0, rect[3] + 1.0)
+                        if inside(grown, x, y):
+                            found = rect
+                            break
+                    if found:
+                        break
+                if found is None:
+                    unmatched[cut] += 1
+                    continue
+                via_current[(cut, found)] += milliamps
+
+        # summed current along each rail and its pins, over their union's width
+        for (layer, rail), members in rail_rows.items():
+            conductor = rails[(net, layer)]
+            for (start, end, milliamps, segment), result in zip(
+                    members, conductor.judge(rail, [(start, end, milliamps) for start, end, milliamps, _ in members])):
+                x0, y0, x1, y1 = segment
+                if result is None:
+                    # no shape runs along the rail here: the row alone in its narrowest shape
+                    width = min((rect[3] - rect[1] if conductor.axis[rail] == 0 else rect[2] - rect[0]
+                                 for x, y in ((x0, y0), (x1, y1)) for holder in (wires, pins)
+                                 for rect in holder.around((net, layer), x, y) if inside(rect, x, y)), default=0.0)
+                    if width <= 0.0:
+                        unmatched[layer] += 1
+                        continue
+                    result = (milliamps, width, start, end)
+                summed, width, low, high = result
+                kinds["along"] += 1
+                record(layer, ("rail", rail), summed / (limits[layer] * width),
+                       f"{summed:.3f} mA in {width:g} um along ({x0:g}, {y0:g})-({x1:g}, {y1:g}), "
+                       f"summed over {low:g} to {high:g}")
 
         # a via's resistors are summed and shared over its cuts
         for (cut, rect), milliamps in via_current.items():
@@ -249,9 +462,21 @@ def main():
              + (f" (lines {', '.join(map(str, unread[:5]))})" if unread else ""))
         item(not unmatched, f"{net}: every row matched to a wire or via of the layout"
              + (f", except {dict(unmatched)}" if unmatched else ""))
-        if cell_rows:
-            print(f"  not judged: {cell_rows} rows in standard cells' own supply pins, "
-                  f"worst {100 * cell_worst[0]:.1f}% of the wire limit, {cell_worst[1]}")
+        if kinds:
+            print(f"  {net}: {kinds['along']} rows along a rail and its cell pins judged summed, "
+                  f"{kinds['across']} rows across a rail judged over its width")
+        if across_worst[1]:
+            print(f"  not judged, rows across a rail in the width of a cell's finger: worst {100 * across_worst[0]:.1f}% "
+                  f"of the wire limit, {across_worst[1]} in {across_worst[2]}")
+        if away:
+            away.sort(reverse=True)
+            cells = {}
+            for ratio, where, cell in away:
+                cells.setdefault(cell, (ratio, where))
+            print(f"  not judged, rows in cell supply pins away from any rail: {len(away)} in {len(cells)} cells, "
+                  f"worst {100 * away[0][0]:.1f}% of the wire limit")
+            for cell, (ratio, where) in list(cells.items())[:5]:
+                print(f"    {100 * ratio:5.1f}%  {where} in {cell}")
         for name in [layer["name"] for layer in layers if layer["name"] in worst]:
             ratio, where = worst[name]
             item(not over[name], f"{net} {name}: worst {100 * ratio:.1f}% of the limit, {where}"

@@ -168,6 +168,11 @@ checks-cases:
 	  --scale $(EM_CURRENT_SCALE) --share $(EM_DENSITY_SHARE) tests/cases/em_over_limit/VDD.current.csv > /dev/null || verdict=fail; \
 	echo "tests/cases/em_over_limit: $$verdict, fail expected"; \
 	[ $$verdict = fail ] || status=1; \
+	verdict=pass; \
+	python3 scripts/check_em.py --lef $(CHECKS_TECH_LEF) --shapes tests/cases/em_rail_pin/shapes.tsv \
+	  --scale $(EM_CURRENT_SCALE) --share $(EM_DENSITY_SHARE) tests/cases/em_rail_pin/VDD.current.csv > /dev/null || verdict=fail; \
+	echo "tests/cases/em_rail_pin: $$verdict, fail expected"; \
+	[ $$verdict = fail ] || status=1; \
 	for case in tests/cases/crossed_wire/*.def; do \
 	  found=$$($(call CHECKS_CROSSED_WIRES,$$case) 2>&1 | sed -n 's/^crossed nets: //p'); \
 	  case $$case in *crossed.def) expected=1 ;; *) expected=0 ;; esac; \

@@ -13,9 +13,13 @@ set block [ord::get_db_block]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
 set out [open $::env(CHECKS_SHAPES) w]
 
-proc shape {kind net layer x0 y0 x1 y1} {
-  puts $::out [format "%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%.4f" $kind $net $layer \
+proc shape {kind net layer x0 y0 x1 y1 {owner {}}} {
+  set line [format "%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%.4f" $kind $net $layer \
     [expr {$x0 / $::scale}] [expr {$y0 / $::scale}] [expr {$x1 / $::scale}] [expr {$y1 / $::scale}]]
+  if {$owner ne ""} {
+    append line "\t" [join $owner "\t"]
+  }
+  puts $::out $line
 }
 
 # a master's rectangle placed by the instance's orientation
@@ -97,7 +101,7 @@ foreach net [$block getNets] {
           continue
         }
         if {[$layer getType] eq "ROUTING"} {
-          shape $kind $name [$layer getName] {*}[placed $inst $box]
+          shape $kind $name [$layer getName] {*}[placed $inst $box] [list [$inst getName] [[$inst getMaster] getName]]
         }
       }
     }
