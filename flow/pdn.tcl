@@ -66,6 +66,37 @@ add_pdn_stripe -grid core_straps -layer Metal5 -width $strap_width -spacing [exp
   -pitch [expr {16 * $row_height}] -offset [expr {8.5 * $row_height}] -starts_with POWER
 add_pdn_connect -grid core_straps -layers {Metal5 TopMetal1}
 
+# Near the north taps the trunks stand at almost the tap voltage while the
+# fine straps hang off Metal5, so the top rails carried the difference
+# sideways from the trunks. Two more straps, in the third and fourth rows
+# from the top, join the fine straps to the trunks there.
+set core_rows [expr {round(([um [$core yMax]] - [um [$core yMin]]) / $row_height)}]
+foreach rows_down {3.5 2.5} net {VSS VDD} {
+  add_pdn_stripe -grid core_straps -layer Metal5 -width $strap_width -pitch [expr {16 * $row_height}] \
+    -number_of_straps 1 -offset [expr {($core_rows - $rows_down) * $row_height}] -nets $net
+}
+
+# Metal4 feeds beside the datapath trunks. East of a VDD trunk the next VDD
+# strap lies beyond the VSS trunk, so a rail there runs about 84 um between
+# stacks against 40 um elsewhere, and west of a VSS trunk the same holds for
+# VSS. The rails beside those trunks carried the most current of the grid.
+# A Metal4 strap halfway along each such run, under the other net's trunk,
+# stacks down to the rails of its own net and up to its Metal5 straps.
+set feed_width 2.0
+set inner_strap [expr {30 - ($trunk_slit + $trunk_strap) / 2}]
+set first_fine [expr {30 + $trunk_width / 2 + $slot / 2 - ($fine_width + $fine_spacing) / 2}]
+set feed_shift [expr {($first_fine - $inner_strap) / 2}]
+define_pdn_grid -name core_feeds -voltage_domains CORE
+foreach k {1 2 3} {
+  set centre [expr {(2 * $k + 1) * $period / 2}]
+  foreach feed [list [expr {$centre + $feed_shift}] [expr {$centre - $feed_shift}]] net {VDD VSS} {
+    add_pdn_stripe -grid core_feeds -layer Metal4 -width $feed_width -pitch $period -number_of_straps 1 \
+      -offset [on_grid [expr {$feed - [um [$core xMin]]}]] -nets $net
+  }
+}
+add_pdn_connect -grid core_feeds -layers {Metal1 Metal4} -max_columns 2
+add_pdn_connect -grid core_feeds -layers {Metal4 Metal5}
+
 # SRAM grids: Metal5 straps across the Metal4 supply pins, one pair along
 # the pin edge over the VDD! pins and one pair at the far edge over
 # VDDARRAY!. Over a sample bank the bus from the pins of that height runs
