@@ -399,3 +399,12 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - 20
      - 0
      - 1.92
+   * - :doc:`030_rail_pin_current`
+     - after 0757f8d
+     - GDS of release 1.1's RTL with the Metal4 feeds and top Metal5 straps, sign-off ``ir``
+     - 0.27
+     - 0.00
+     - -
+     - 23
+     - 0
+     - 1.95
