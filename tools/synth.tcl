@@ -41,6 +41,12 @@ read_rtl {*}$read_options {*}$rtl
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# The synchronized resets stay nets of their own, driven by their test bypass
+# gate alone. Left free, gatesyn rebuilt logic behind core_rst_n with the port
+# reset rst_core_n as an input, which sign-off's crossing check refuses as an
+# unsynchronized path from the port.
+set_dont_touch [get_nets {core_rst_n axi_rst_n fab_rst_n}]
+
 # instantiated clock gates stay, an always-enabled one included
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $gates]} {
