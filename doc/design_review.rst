@@ -7,7 +7,9 @@ and once more later by reading the plan and the requirements. Rows T1 to T3
 are gaps of release 1.0 against what a production block carries, closed in
 release 1.1, T4 is a gap of the integration notes of release 1.1, and T5
 and T6 are the functional change of release 1.2 and its implementation in
-metal. Each
+metal. Rows R12 to R16 are faults found in the plan of release 2.0, a
+base-layer respin of release 1.2 for more setup and supply current margin,
+and rows U1 to U6 are the items of that plan. Each
 row below is a fault shown with a worked case, the change made, and the test
 or run that covers it. A test named ``test=NAME`` is a run of the top-level
 testbench.
@@ -206,3 +208,102 @@ testbench.
        1.1 with ``base_layers``, ``ports``, ``pins``, ``outline`` and
        Via4 to TopMetal2 unchanged; ``make signoff`` (run record "Line
        error flag in metal").
+   * - R12
+     - Locking the changed bench broke release 1.2's metal-only build at
+       once: its bench patch no longer applied to the locked copies, and the
+       RTL change folded into ``rtl/`` no longer matched the base DEF's hash.
+     - high
+     - One change switched the build: locked bench and model, the change in
+       ``rtl/``, the 24 faults patching ``rtl/``, the metal-only targets
+       retired (they stand at 0757f8d), ``signoff/tarnow_pse.toml`` the
+       release configuration.
+     - ``signoff run --only lock,design,bench`` (3 of 3 passed) and CI
+       (8 of 8 steps) on 2a67160.
+   * - R13
+     - An added register stage on the table write path writes at H+3,
+       which ``test=axi_races`` (new word in all three copies from a core
+       reset at H+2) and the BIST-entry sweep of ``test=mbist`` fail.
+     - high
+     - No stage added: four copies of the H+1 capture register, one for
+       each group of table macros, each placed by its macros.
+     - The locked bench's ``axi_races`` and ``mbist`` runs on the RTL and
+       the routed netlist (sign-off's bench and gatesim); hold at every
+       table data input in sign-off's slack check.
+   * - R14
+     - The setup target blamed the whole loss on the tap patch, while most
+       of it came with the fixed spare groups, and a trace ahead of the path
+       work would have cost the release's time.
+     - medium
+     - The trace ran beside the path analysis, owed at most 0.10 ns; the
+       path classes were fixed at their causes.
+     - Run records "Trace of the tree-stage repair between the two cuts of
+       release 1.1", "Setup path classes of release 1.2" and "Setup margin
+       of release 2.0".
+   * - R15
+     - ``check-em`` did not judge the rows of the grid solution that lie in
+       the cells' own supply pins, which the power chapter reported at up
+       to 128.8% of the Metal1 limit beside the worst rails.
+     - high
+     - A rail and the cell pins on it are judged as one conductor, with
+       their summed current over their union; pin rows away from any rail
+       are reported apart.
+     - ``check-em`` on release 1.2 and on each release 2.0 layout; the case
+       ``tests/cases/em_rail_pin`` (rail and pin each under the limit, over
+       it together) fails (run record "Rail and pin current density").
+   * - R16
+     - Sign-off's frozen check leaves the supply pins out, so it cannot
+       show the twenty taps, and its start would be a routed database that a
+       clean release 2.0 build lacks; release 1.2's re-run would meet a lock
+       that holds release 2.0's bench.
+     - medium
+     - Release 1.2's LEF abstract is a committed reference view, compared
+       by ``views-check``; release 1.2's clean run had no lock folder
+       beside it.
+     - ``make views-compare-cases`` (a moved pin and a moved tap fail);
+       release 1.2's clean ``make signoff`` on 0757f8d (SIGNOFF PASS).
+   * - U1
+     - Release 2.0 must be built from the RTL with release 1.2's function
+       and the locked bench.
+     - high
+     - See R12.
+     - ``signoff lock`` passes; the bench's twelve runs unchanged in
+       ``design.json``.
+   * - U2
+     - The tree-stage repair of release 1.1 took another course when only
+       TopMetal1 changed, and the cause was not known.
+     - medium
+     - Traced to the improvement pass of detailed placement, whose
+       routing-room estimate counts the tap patches; ordinary sensitivity,
+       not a flaw of the flow. Five draws spread sign-off setup over
+       0.10 ns and fast hold over 0.046 ns.
+     - Run record "Trace of the tree-stage repair between the two cuts of
+       release 1.1".
+   * - U3
+     - Setup at the slow corner was +0.394 ns, under release 1.0's +0.660
+       ns.
+     - high
+     - Table word copies, the light entries' own merge, and repair margins
+       that see the paths which placement parasitics read over 1 ns kinder
+       than the routed layout.
+     - Sign-off's slack check on each layout; ``make path-classes`` (run
+       record "Setup margin of release 2.0").
+   * - U4
+     - The worst judged supply wire carried 94.7% of the derated limit, over
+       the 85% that leaves room for the estimates behind the currents.
+     - high
+     - Metal4 feeds beside the datapath trunks and Metal5 straps in the top
+       rows, from the current map.
+     - ``check-em`` on sign-off's currents (run record "Rail and pin
+       current density").
+   * - U5
+     - The chip must see the same block as release 1.2.
+     - high
+     - Same die, core, pins and taps; spare groups kept and unused.
+     - ``make views-compare`` against release 1.2's abstract;
+       ``check-spares`` with no used spare; ``make eco-trial``.
+   * - U6
+     - Release 1.2's clean ``make signoff`` failed ``record`` alone, so
+       the release commit had no passing clean run.
+     - medium
+     - A clean ``make signoff`` of 0757f8d, which holds the record.
+     - SIGNOFF PASS and 9 of 9 own checks (README).
