@@ -408,3 +408,62 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - 23
      - 0
      - 1.95
+   * - :doc:`031_setup_paths`
+     - aff130f (release 1.2)
+     - path classes on sign-off's parasitics
+     - 0.39
+     - 0.00
+     - 0.068
+     - -
+     - 0
+     - 1.93
+
+   * - :doc:`032_setup_margin_2_0`
+     - 03904c2 (r1)
+     - sign-off ``slack``
+     - 0.45
+     - 0.00
+     - 0.043
+     - -
+     - 0
+     - -
+
+   * - :doc:`032_setup_margin_2_0`
+     - 7609a77 (r2)
+     - sign-off ``slack``
+     - 0.86
+     - 0.00
+     - 0.086
+     - -
+     - 0
+     - -
+
+   * - :doc:`032_setup_margin_2_0`
+     - 30d35fa (r3)
+     - sign-off ``slack``, ``ir``
+     - 0.84
+     - 0.00
+     - 0.078
+     - -
+     - 0
+     - -
+
+   * - :doc:`032_setup_margin_2_0`
+     - 93b6c36 (r4)
+     - whole sign-off, failed crossings, electrical, clocks
+     - 0.84
+     - 0.00
+     - 0.078
+     - -
+     - 0
+     - 1.92
+
+   * - :doc:`032_setup_margin_2_0`
+     - 13ce544 (r5)
+     - sign-off ``slack``, ``clocks``, ``crossings``, ``ir``
+     - 0.89
+     - 0.00
+     - 0.069
+     - -
+     - 0
+     - -
