@@ -302,3 +302,133 @@ stiffer in the solver than in metal, which is why the rails near the taps
 carry current sideways. No independent model has checked how much of that
 the metal would carry. The trial of the solver's mesh used one rail with
 four flops, not the block.
+
+Release 2.0
+-----------
+
+On release 2.0's layout, built from the RTL with the Metal4 feeds and north
+Metal5 straps of the second trial above, the same grid read over the bar on
+both nets:
+
+.. code-block:: text
+
+   FAIL: VDD Metal1: worst 107.4% of the limit, 0.284 mA in 0.44 um along (900.02, 1927.8)-(900.975, 1927.8), summed over 900.02 to 900.96
+   PASS: VSS Metal1: worst 92.9% of the limit, 0.245 mA in 0.44 um along (2060.11, 1198.64)-(2060.47, 1198.26), summed over 2060.11 to 2060.47
+
+The rows over 85% were VDD at (900.02, 1927.8) and (904.56, 1920.24), 107.4%
+and 85.8%, and VSS at (2060.11, 1198.26) and (2163.43, 1227.76), 92.9% and
+88.2%. Each VDD rail in the top rows is fed by the west trunk's stacks
+(835.96 and 857.96 um) and the Metal4 feed at 900.06 um, and the current
+along it falls from there to nothing near x = 1100 um, where the middle
+trunk's share begins. The stacks of the fine straps on the way (941.7,
+982.3 and 1022.6 um) feed 35, 15 and 2 uA into the rail at y = 1927.8 um,
+against 111, 112 and 91 uA from the trunk and the feed, because a two-cut
+stack has about 40 ohm (four cut layers of 20 ohm a cut) and the fine
+straps stand within a few millivolts of the rail. The rail therefore carries the load of its own two rows over the
+200 um east of the feed. That load is the densest of the datapath: the 96
+sample input registers, their port buffers and their hold buffers fill the
+top rows from 797 to 1132 um, at 99% of the row area in the top three rows
+between 840 and 1100 um, and draw 27 uA per 20 um of that rail at 1.25
+times peak, against a median of 5 uA for a rail elsewhere in the datapath.
+Summed from 900 to 1100 um the two rows draw 0.288 mA, the rail's 0.284 mA
+at the feed.
+
+The VSS rows lie at the mouth of the east column's channel between sample
+banks 6 and 7, where the adder registers of the first refit pass
+(``u_fit.g_component[*].total_q``, about 20 uA each at 1.25 times peak) sit
+at 10 to 40 uA per 20 um of row. The ground there falls from 5.5 mV at
+x = 1900 um to 4.0 mV at 2190 um, so the rails carry the datapath's current
+east to the trunk at 2056 to 2096 um and to the column's straps.
+
+Both places are a dense load on a long rail rather than a weak strap, so
+both attempts change the placement and leave the grid as it is. The first
+asked for a 50% density limit over the top eight rows from the west column
+to the die's middle and over 120 x 160 um west of the channel mouth
+(``create_blockage -max_density 50``). Detailed placement kept every cell,
+fill included, out of both areas. VSS came under the bar, but the cells
+pushed south made a new VDD peak at (943.2, 1776.6), and the middle feed's
+top rows, east of the blocked area, came over it:
+
+.. code-block:: text
+
+   PASS: VDD Metal1: worst 91.3% of the limit, 0.241 mA in 0.44 um along (943.22, 1776.6)-(943.48, 1776.6), summed over 943.22 to 943.48
+     2 Metal1      86.6%  0.228 mA in 0.44 um along (1483.97, 1927.8)-(1484.86, 1927.8), summed over 1483.97 to 1484.16
+   PASS: VSS Metal1: worst 83.0% of the limit, 0.219 mA in 0.44 um along (2061.14, 185.22)-(2061.39, 185.22), summed over 2061.14 to 2061.39
+
+The second blocked every other row in the same two areas, so that each
+rail there serves one row of cells. The top rows fell to 69.5%, but the
+sample delay-line registers (``u_pixel_pipe.g_delay[*]``) moved to the
+mouth of the west channel between sample banks 2 and 3, and VSS there went
+over the limit:
+
+.. code-block:: text
+
+   PASS: VDD Metal1: worst 85.8% of the limit, 0.227 mA in 0.44 um along (850.625, 1239.84)-(850.885, 1239.84), summed over 850.625 to 850.885
+   FAIL: VSS Metal1: worst 118.1% of the limit, 0.312 mA in 0.44 um along (929.63, 1236.06)-(929.865, 1236.06), summed over 929.63 to 929.865, 15 over
+
+The first attempt is kept. Each layout was built with ``make gds`` at 8
+threads and judged by ``signoff run signoff/tarnow_pse.toml -j 4 --only
+power,ir`` and ``check-em`` on its currents. Figures are VDD and VSS at 1.25
+times peak current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 as built
+     - empty areas
+     - every other row blocked
+   * - Metal1, judged
+     - 107.4%, 92.9%
+     - 91.3%, 83.0%
+     - 85.8%, 118.1%
+   * - Via1 to Via4
+     - 23.3%, 24.8%
+     - 23.7%, 25.1%
+     - 22.1%, 24.7%
+   * - Metal4
+     - 40.1%, 31.9%
+     - 40.1%, 31.8%
+     - 40.0%, 31.7%
+   * - Metal5
+     - 57.7%, 58.0%
+     - 57.7%, 57.9%
+     - 57.5%, 58.2%
+   * - TopMetal1
+     - 11.9%, 9.7%
+     - 11.9%, 9.7%
+     - 11.8%, 9.7%
+   * - static drop, sign-off
+     - 0.56%, 0.56%
+     - 0.56%, 0.55%
+     - 0.58%, 0.55%
+   * - power of the drop analysis
+     - 249.35 mW
+     - 249.75 mW
+     - 248.93 mW
+   * - global route overflow
+     - 6,763 tracks
+     - 7,279 tracks
+     - 7,644 tracks
+   * - worst setup slack in the flow's own timing
+     - not read
+     - +0.22 ns
+     - +0.43 ns
+
+Neither attempt meets the 85% bar. In every layout the worst rail is where
+the placement happens to crowd registers that load every cycle onto a rail
+beside a trunk, and moving one group of such cells moved the peak to the
+next group. A bar of 85% on the worst stretch between two cells therefore
+holds for one placement, not for the grid.
+
+On the kept layout, ``signoff run signoff/tarnow_pse.toml -j 4 --only
+slack,electrical`` passed with setup slack +0.736 ns and hold slack
++0.078 ns (release 2.0 as built: +0.842 and +0.078 ns), so the attempt
+keeps the setup and hold targets but gives up 0.106 ns of setup.
+
+Not checked: the second attempt's timing. DRC, LVS and antennas of the changed
+layouts, the fast corner's currents and the project's own grid analysis
+were not run. ``check-trunk`` passes on the kept layout. The empty areas hold no fill cells, and no DRC
+run has read them. No grid change was tried, because the map showed the
+fine straps' stacks feeding little for want of a voltage difference, which
+more cuts or straps of the same net would not give near the taps.
