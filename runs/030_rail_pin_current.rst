@@ -366,7 +366,11 @@ over the limit:
    PASS: VDD Metal1: worst 85.8% of the limit, 0.227 mA in 0.44 um along (850.625, 1239.84)-(850.885, 1239.84), summed over 850.625 to 850.885
    FAIL: VSS Metal1: worst 118.1% of the limit, 0.312 mA in 0.44 um along (929.63, 1236.06)-(929.865, 1236.06), summed over 929.63 to 929.865, 15 over
 
-The first attempt is kept. Each layout was built with ``make gds`` at 8
+Neither attempt is kept in the flow, since each fits one draw of the
+placement: r5 of the run record "Setup margin of release 2.0", a later draw
+with the synchronized reset nets kept in synthesis, put its worst rail in
+the middle of the west datapath, VSS at 108.6% at (917.7, 1712.3) with VDD
+at 81.5%, where neither density limit would have reached. Each layout was built with ``make gds`` at 8
 threads and judged by ``signoff run signoff/tarnow_pse.toml -j 4 --only
 power,ir`` and ``check-em`` on its currents. Figures are VDD and VSS at 1.25
 times peak current.
