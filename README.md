@@ -26,12 +26,14 @@ south of the datapath.
 
 Release 2.0 is in work. It is a base-layer respin of release 1.2, built
 from the RTL, with release 1.2's function, outline, pins and supply taps,
-more setup margin and more supply current margin. From this commit on, the
+more setup margin and more supply current margin. From 2a67160 on, the
 repository builds release 2.0: `rtl/` holds the LINE_ERROR change, the
-testbench and model are release 1.2's, and release 1.2's metal-only build
-(`eco/`, the change's own sign-off configuration and its make targets)
-stands at 0757f8d, where it still builds. Every figure below is release
-1.2's until release 2.0 has a clean sign-off.
+testbench and model are the locked ones (release 1.2's), and release 1.2's
+metal-only build (`eco/`, the change's own sign-off configuration and its
+make targets) stands at 0757f8d, where it still builds. Release 2.0 has no
+clean sign-off yet, so the table of targets below still gives release 1.2's
+figures, and the section "Release 2.0 so far" gives the runs of release
+2.0.
 
 Release 1.2 is commit 0757f8d. `make signoff` on a clean clone of it, with
 no lock folder beside it, rebuilt release 1.1 from the RTL, applied the
@@ -109,6 +111,61 @@ denser near the control logic, with their map in `doc/spare_map.csv`
 of them passing sign-off's frozen check with `base_layers` (run record
 "Metal-only ECO trial on the spare cells").
 
+## Release 2.0 so far
+
+Repair trace. The two cuts of release 1.1 (6618e47 and 5017ecc) part at
+the improvement pass of detailed placement, whose routing-room estimate
+counts the deeper TopMetal1 tap patches; global placement is the same cell
+for cell, and every later stage follows the new placement. This is the
+ordinary sensitivity of placement and repair, not a flaw of the flow: five
+draws of the layout spread sign-off setup from +0.394 to +0.496 ns and
+fast hold from +0.022 to +0.068 ns, and the patches drawn after placement
+keep +0.496 ns (run record "Trace of the tree-stage repair between the two
+cuts of release 1.1").
+
+Path classes. Every setup endpoint under +0.8 ns is grouped by the units
+that launch and capture it (`make path-classes`). In release 1.2 the worst
+classes were the table word's west register, placed 3.1 mm from table copy
+2, and the light read multiplexer on the write path to 288 flops. The
+table word is now registered once for each group of table macros and each
+light entry merges a write with its own value (03904c2); the next classes
+all had size-1 drivers on 180 to 300 fF that no repair step saw under its
+margin, so repair now works to 0.3 ns after the clock tree and 0.4 ns after
+routing, and the registers behind the data inputs get 0.05 ns more hold
+margin (run records "Setup path classes of release 1.2" and "Setup margin
+of release 2.0").
+
+Grid change. `check-em` now judges a Metal1 rail and the cell supply pins on
+it as one conductor. Release 1.2 reads 94.7% of the derated limit on VDD
+and 72.1% on VSS that way, under the limit and over the 85% that release
+2.0 needs. From the current map, the worst rails draw their current from
+the two-cut stacks beside the datapath trunks, 84 um from the next stack of
+their net, and from the trunks' stacks near the taps; Metal4 feeds halfway
+along those runs and two Metal5 straps in the top rows brought release
+1.2's placement to 84.99% (run record "Rail and pin current density").
+On release 2.0's own draws the hot rails move with the dense, busy
+registers (the top rows by the sample inputs in r3, the middle of the west
+datapath in r5), and the same grid reads 102 to 109% there, over the
+derated limit itself. Placement density limits at the hot spots of one draw
+moved them elsewhere (91.3% and 118.1% on two tries), so the grid is the
+next step: more rail stacks everywhere in the datapath (run r6).
+
+| target | release 1.2 | release 2.0, best run so far (r5) |
+|---|---|---|
+| setup, `func` and `mbist`, slow | +0.394 ns | +0.890 ns |
+| setup, `shift`, slow | +4.22 ns | +3.93 ns |
+| hold, fast / typical / slow | +0.068 / +0.131 / +0.219 ns | +0.069 / +0.115 / +0.162 ns |
+| synthesized cells | 124,496 | 125,385 |
+| power, peak workload, typical | 249.4 mW | 250.8 mW |
+| static IR drop VDD / VSS | 0.60 / 0.58% | 0.58 / 0.58% |
+| worst judged supply wire at 1.25 times peak | 94.7% | 108.6% (VSS Metal1; VDD 81.5%) |
+
+These figures come from sign-off's `slack`, `electrical`, `clocks`,
+`crossings`, `power` and `ir` checks on r5, a build of 13ce544, and from
+`check-em` on its currents; no whole sign-off has run on r5. The whole
+sign-off of r4 (the same tree before the reset nets were kept in synthesis)
+passed every check but crossings, electrical and clocks, which r5 passes.
+
 ## Targets and results
 
 Figures of release 1.2 from the whole sign-off run of `make signoff` on a
@@ -157,6 +214,36 @@ goal. The routed standard-cell area is 1.928 mm2 in release 1.1, spare cells
 included.
 
 ## What is closed and what is open
+
+Closed so far in release 2.0 (the release itself is open):
+
+- The build is release 2.0's, from the RTL, with the locked testbench and
+  model; `signoff lock` passes and CI passed on 2a67160.
+- Setup at least +0.660 ns in `func` and `mbist` and fast hold at least
+  +0.068 ns: r5 reads +0.890 ns and +0.069 ns in sign-off's slack check.
+- The repair trace between the two cuts of release 1.1, and the path
+  classes of release 1.2, each with its run record.
+- `check-em` judges a rail and the cell supply pins on it as one
+  conductor, and fails on a case where each is under the limit and both
+  are over it (`tests/cases/em_rail_pin`).
+- Release 1.2 is named at 0757f8d, whose clean `make signoff` passed, and
+  its LEF abstract is the reference view that `make views-compare` holds
+  release 2.0 to; the comparison fails on a moved pin and a moved tap.
+- The endpoints under each timing exception are listed in the constraints
+  chapter (`make exception-endpoints`); the two that release 1.2 added are
+  the LINE_ERROR flop's reset pin under both `shift` exceptions from
+  `rst_core_n`.
+- `eco_equiv` left the pending list: the whole sign-off of r4, a release
+  2.0 layout, proved the layout equal to the synthesis of the RTL with the
+  change (`equiv`, 6 of 6), and CI's equivalence proof of the routed
+  netlist against the RTL passes.
+
+Still open in release 2.0: the supply current margin (`check_em_rails`
+below), a whole sign-off of the chosen layout with its figures recorded, a
+clean `make signoff` of the commit that holds them, the release run, the
+hand-off views and their comparison with release 1.2's abstract, the power
+reports, the kit's whole DRC deck, `make eco-trial` on the new routed
+database, and the integration notes' figures.
 
 Closed in release 1.2:
 
@@ -226,15 +313,12 @@ Metal1, TopMetal1, Activ and GatPoly pass their density rules without fill.
 
 Open, each listed in `signoff/pending`:
 
-- `eco_equiv` (own check): eqcheck ends INCONCLUSIVE at its budget on the
-  edited netlist against the changed RTL (`make eco-equiv`), with 611
-  points of the fit sums open. Sign-off's `equiv` also leaves 114 fit-sum
-  registers undecided against a new synthesis of the changed RTL, so
-  `files.synth` is release 1.1's synthesized netlist with the change, which
-  equiv proves equal to the edited layout. Sign-off's `rtl` passes on the
-  changed RTL against the edited netlist, with 987 points of the fit
-  datapath, which the change does not touch, resting on random runs as in
-  release 1.1 (run record "Line error flag in metal").
+- `check_em_rails` (own check): on release 2.0's best layout so far (r5)
+  the worst judged Metal1 rail carries 108.6% of the derated limit at 1.25
+  times peak current, over the limit itself as well as the release's 85%
+  target; release 1.2 reads 94.7% with the same judgement. The peak moves
+  with each draw of the placement to wherever dense, busy registers sit
+  beside a trunk (section "Release 2.0 so far").
 
 - `parasitics_cross_point` (tool): sign-off's extractor splits a routed net
   where four wire ends of one layer and a via meet at one point, although
