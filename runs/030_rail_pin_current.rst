@@ -436,3 +436,33 @@ were not run. ``check-trunk`` passes on the kept layout. The empty areas hold no
 run has read them. No grid change was tried, because the map showed the
 fine straps' stacks feeding little for want of a voltage difference, which
 more cuts or straps of the same net would not give near the taps.
+
+A third attempt, from the same map, gave every rail a stack of its net
+every 20 um across the datapath: twenty-four pairs of 3 um TopMetal1 straps
+between neighbouring trunk pairs in place of twelve pairs of 5 um (run r6,
+on 13ce544 with that change alone). The stacks took the routing room that
+the channel mouths need, and the run was stopped in the routed repair's
+detailed routing, which was not converging.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r5 (twelve pairs)
+     - r6 (twenty-four pairs)
+   * - global route overflow at the end
+     - 4,629 tracks, 3 edges short
+     - 10,543 tracks, 875 edges short
+   * - worst channel mouth
+     - 45 tracks over
+     - 125 tracks over
+   * - detailed route
+     - 0 violations
+     - 15,587 after the first pass, still 50 to 115 after the repair's
+       reroutes; stopped
+
+Its currents were not measured, since it has no routed layout. The change
+is not kept, and the supply current margin stays open with r5's figure. A
+grid that feeds the rails more often needs room for its stacks, which the
+macro channels' mouths do not have at this utilization; whether stacks only
+away from the mouths would be enough was not tried.

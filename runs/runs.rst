@@ -467,3 +467,12 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - -
      - 0
      - -
+   * - :doc:`030_rail_pin_current`
+     - 13ce544 and 24 pairs of fine straps (r6)
+     - routed repair, stopped (not converging)
+     - -
+     - -
+     - -
+     - 125
+     - 15,587 at the first pass
+     - -

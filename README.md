@@ -147,8 +147,12 @@ On release 2.0's own draws the hot rails move with the dense, busy
 registers (the top rows by the sample inputs in r3, the middle of the west
 datapath in r5), and the same grid reads 102 to 109% there, over the
 derated limit itself. Placement density limits at the hot spots of one draw
-moved them elsewhere (91.3% and 118.1% on two tries), so the grid is the
-next step: more rail stacks everywhere in the datapath (run r6).
+moved them elsewhere (91.3% and 118.1% on two tries). A rail stack every
+20 um across the datapath, twice as many, took the routing room of the
+macro channels' mouths (125 tracks over at the worst, 875 global-route
+edges short of tracks) and did not route, so it was stopped (run r6). The
+supply current margin is therefore open after three attempts, with r5's
+figure; stacks kept away from the channel mouths were not tried.
 
 | target | release 1.2 | release 2.0, best run so far (r5) |
 |---|---|---|
