@@ -292,9 +292,12 @@ testbench.
        the 85% that leaves room for the estimates behind the currents.
      - high
      - Metal4 feeds beside the datapath trunks and Metal5 straps in the top
-       rows, from the current map.
+       rows, from the current map (84.99% on release 1.2's placement).
+       Open on release 2.0's own draws (108.6% at worst in r5), after
+       density limits at one draw's hot spots and twice as many rail
+       stacks, which did not route.
      - ``check-em`` on sign-off's currents (run record "Rail and pin
-       current density").
+       current density"); ``check_em_rails`` in the pending list.
    * - U5
      - The chip must see the same block as release 1.2.
      - high
