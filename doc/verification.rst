@@ -182,8 +182,11 @@ The project's own checks
      - the request flag's reset tied to ``rst_axi_n``
    * - ``check-em``
      - supply current density at 1.25 times the peak currents against 60%
-       of the technology LEF's DC limits, every wire and via
-     - a hand-written case in ``tests/cases/em_over_limit``
+       of the technology LEF's DC limits, every wire and via, a Metal1
+       rail and the cell supply pins on it judged as one conductor
+     - hand-written cases in ``tests/cases/em_over_limit`` and
+       ``tests/cases/em_rail_pin`` (a rail and a pin each under the limit,
+       over it together)
    * - ``check-trunk``
      - the ``clk_core`` trunk at twice the layer's minimum width on every
        segment
@@ -213,6 +216,22 @@ The project's own checks
      - a metal-only edit of spare cells passes the frozen check with
        ``base_layers``
      - the same edit with one cell moved by a site must fail it
+   * - ``make views-compare``
+     - the LEF abstract equals release 1.2's reference abstract in size,
+       every signal pin (layers, shapes, order), the twenty supply taps and
+       the obstructions
+     - copies of the reference with a pin moved, a tap moved, two pins
+       swapped, an obstruction taken out and a line it cannot read
+       (``make views-compare-cases``)
+   * - ``make path-classes``
+     - table of the setup endpoints under +0.8 ns by launching and
+       capturing unit, from a sign-off output folder
+     - a path report cut short (``tests/cases/path_classes``)
+   * - ``make exception-endpoints``
+     - table of the endpoints under each timing exception of a sign-off
+       output folder
+     - a missing effective SDC, a missing mode and a table cut short, by
+       hand
 
 Release 1.2
 -----------
