@@ -108,3 +108,21 @@ crossed-wire cases, where the query finds one net, and none when the added
 segment is taken away. Only the order of 497f8c6 was tried, with the drop
 listed first, and a true four-way cross was not built because the net has
 no metal for the fourth arm. DRC and LVS were not run on the copy.
+
+Retry on a release 2.0 layout
+-----------------------------
+
+Sign-off was still 1.6d. A copy of the routed DEF of r5 (run record "Setup
+margin of release 2.0") was given one such point without a new drawn
+shape: net ``_003307_`` has a Via1 at (829.92, 443.94) um where three Metal2
+segments end (up to a pin, down to a Via2, and east), and a 0.48 um segment
+was added from below on the net's own wire, once listed last and once
+listed first in the net's routing. The query of ``make checks-cases`` found
+this point and no other in each copy (``reroute: _003307_ has four wire
+ends and a via at Metal2 829920 443940``). Sign-off's parasitics check
+passed on both copies (3 of 3 items, no net partial at any corner).
+
+That is not the form that failed: on 497f8c6 and in the release 1.0 copy
+the point's first-listed segment was the drop to the pin, which neither new
+copy has, and the release 1.0 copy was not run again. The tool row and the
+reroute step therefore stay. DRC and LVS were not run on the copies.

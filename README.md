@@ -328,7 +328,9 @@ Open, each listed in `signoff/pending`:
   where four wire ends of one layer and a via meet at one point, although
   the router, DRC and LVS find the net whole. Sign-off 1.6d still does so on
   a copy of the release 1.0 layout with one such point, in two runs, the
-  second just before release 1.1 was cut again. The flow routes
+  second just before release 1.1 was cut again. Two copies of a release 2.0
+  layout with a point of a similar form, the drop not listed first, passed
+  its parasitics check, so the failing form was not reproduced there. The flow routes
   such nets again and stops if one is left, so the sign-off run passes.
   Whether the extractor splits nets at other points is not known.
 
