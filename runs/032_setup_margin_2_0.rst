@@ -171,7 +171,10 @@ repair margins. Fast hold moves by 0.02 ns between draws, as the run record
 "Trace of the tree-stage repair between the two cuts of release 1.1" found,
 and r5's +0.069 ns is within 1 ps of release 1.2's +0.068 ns.
 
-Not checked in these runs: the whole sign-off but for r4's, which passed
-every other check (DRC, LVS, antennas, equivalence, RTL against netlist,
-gate-level runs, mutants, faults and the rest). The spare groups were not
+The whole sign-off of r4 passed every other check (DRC, LVS, antennas,
+equivalence, RTL against netlist, gate-level runs, mutants, faults and the
+rest). The whole sign-off of r5 passed every check but ``drc`` and
+``routing``, which found one Metal5 spacing error between a VSS strap and
+the ``clk_core`` trunk at (1356.83, 1448.01) um; its slack and power
+figures are the ones in the table. The spare groups were not
 moved, because no class needs a corridor that they hold.

@@ -164,11 +164,16 @@ figure; stacks kept away from the channel mouths were not tried.
 | static IR drop VDD / VSS | 0.60 / 0.58% | 0.58 / 0.58% |
 | worst judged supply wire at 1.25 times peak | 94.7% | 108.6% (VSS Metal1; VDD 81.5%) |
 
-These figures come from sign-off's `slack`, `electrical`, `clocks`,
-`crossings`, `power` and `ir` checks on r5, a build of 13ce544, and from
-`check-em` on its currents; no whole sign-off has run on r5. The whole
-sign-off of r4 (the same tree before the reset nets were kept in synthesis)
-passed every check but crossings, electrical and clocks, which r5 passes.
+These figures come from the whole sign-off of r5, a build of 13ce544
+(`signoff run --record` in a clone, not committed), and from `check-em` on
+its currents. It passed every check but `drc` and `routing`, which both
+failed on one Metal5 spacing (M5.b) between a VSS Metal5 strap and the
+`clk_core` trunk at (1356.83, 1448.01) um, where the router's own check
+had passed; `lock` and `record` were not applicable. The project's own
+checks on r5 gave 8 passed and 1 failed (`check-em`); `check-spares`
+passed with no spare in use (largest distance to a group 392 um). The
+whole sign-off of r4 (the same tree before the reset nets were kept in
+synthesis) failed crossings, electrical and clocks, which r5 passes.
 
 ## Targets and results
 
@@ -316,6 +321,9 @@ the release 1.1 build:
 Metal1, TopMetal1, Activ and GatPoly pass their density rules without fill.
 
 Open, each listed in `signoff/pending`:
+
+- `drc`, `routing`: r5 has one Metal5 spacing error between a VSS strap
+  and the `clk_core` trunk, which the next layout must not have.
 
 - `check_em_rails` (own check): on release 2.0's best layout so far (r5)
   the worst judged Metal1 rail carries 108.6% of the derated limit at 1.25
