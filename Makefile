@@ -103,7 +103,7 @@ stale_stamps = rm -f $(foreach stage,$(1),$(LAYOUT_DIR)/.$(stage)-*)
 # results of a stage and of every later one, which are removed before it runs
 flow_clean = cd $(FLOW_WORK) && rm -rf $(foreach folder,results logs reports,$(addprefix $(folder)/,$(1)))
 
-.PHONY: all synth counts floorplan place cts grt route gds picture signoff-early ci signoff drc-deck spare-map clean
+.PHONY: all synth counts floorplan place cts grt route gds picture signoff-early ci signoff drc-deck spare-map cell-kinds clean
 
 all: signoff
 
@@ -213,6 +213,10 @@ spare-map: gds
 	  --map doc/spare_map.csv --source "the routed DEF of commit $$(git rev-parse --short HEAD)"
 	python3 scripts/spare_picture.py $(LAYOUT_DIR)/final.def doc/images/spares.png \
 	  $(addprefix --lef ,$(STDCELL_LEF) $(SRAM_LEFS))
+
+# placed cells of the routed layout by the step that made them
+cell-kinds: gds
+	python3 scripts/cell_kinds.py $(LAYOUT_DIR)/final.def $(addprefix --lef ,$(STDCELL_LEF) $(SRAM_LEFS))
 
 # sign-off
 EARLY_OUT := $(BUILD)/signoff/early
