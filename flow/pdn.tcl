@@ -76,6 +76,16 @@ foreach rows_down {3.5 2.5} net {VSS VDD} {
     -number_of_straps 1 -offset [expr {($core_rows - $rows_down) * $row_height}] -nets $net
 }
 
+# Within 420 um of the north taps each Metal5 strap carries 0.4 to 1.2 mA
+# from the fine straps to a trunk, against 0.25 mA at mid-height, so there the
+# fine straps stand millivolts off the trunks and the rails beside a trunk
+# carried the datapath's current sideways to its stacks. A second pair in each
+# of the top seven strap periods halves the pitch of the straps there.
+foreach net {VDD VSS} row {400.5 403.5} {
+  add_pdn_stripe -grid core_straps -layer Metal5 -width $strap_width -pitch [expr {16 * $row_height}] \
+    -number_of_straps 7 -offset [expr {$row * $row_height}] -nets $net
+}
+
 # Metal4 feeds beside the datapath trunks. East of a VDD trunk the next VDD
 # strap lies beyond the VSS trunk, so a rail there runs about 84 um between
 # stacks against 40 um elsewhere, and west of a VSS trunk the same holds for
