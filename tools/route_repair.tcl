@@ -7,10 +7,12 @@
 # below sign-off, so that paths under about +0.66 ns at sign-off are repaired.
 # The slew and capacitance margins of 15% exceed the 1.12 by which sign-off
 # scales the slow corner's capacitance; at 10% a size-1 buffer ended 0.3 fF
-# over its 300 fF limit at sign-off.
+# over its 300 fF limit at sign-off. The hold margin of 0.07 ns keeps fast
+# hold over +0.068 ns at sign-off: with 0.05 ns the routed repair left scan
+# hops at +0.057 ns, which sign-off read as +0.066 ns.
 remove_fillers
 
-repair_routed_timing -setup_margin 0.4 -hold_margin 0.05 \
+repair_routed_timing -setup_margin 0.4 -hold_margin 0.07 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -repair_args {-few_cells -skip_buffer_removal} \
   -design_args {-slew_margin 15 -cap_margin 15} \
