@@ -466,3 +466,133 @@ is not kept, and the supply current margin stays open with r5's figure. A
 grid that feeds the rails more often needs room for its stacks, which the
 macro channels' mouths do not have at this utilization; whether stacks only
 away from the mouths would be enough was not tried.
+
+Fourth attempt
+--------------
+
+The fourth attempt starts again from the current file. Run r7 is
+``make gds`` of 220218a as committed, and it reads as r5 did: VSS 108.6%
+at (917.7, 1712.3) and VDD 81.5%. The ten rows over 65% on either net
+all lie within 40 um of a trunk and in the top 490 um of the die:
+
+.. code-block:: text
+
+   FAIL: VSS Metal1: worst 108.6% of the limit, 0.287 mA in 0.44 um along (917.715, 1712.34)-(918.075, 1712.34), summed over 917.715 to 918.075, 6 over
+   PASS: VDD Metal1: worst 81.5% of the limit, 0.215 mA in 0.44 um along (1964.37, 1769.04)-(1964.62, 1769.04), summed over 1964.37 to 1964.62
+
+The worst rail at y = 1712.34 um passes the stack of the VSS trunk's east
+strap (917.96 um). Along it the stacks from 810 to 1114 um take 0.295 mA in
+the solver. The trunk's two stacks and the feed at 853.86 um take 0.167 mA
+of that, while the fine straps' stacks take less the farther east they
+stand (0.048, 0.030, 0.017, 0.008 and 0.004 mA from 952 to 1114 um). The
+rail carries 0.16 to 0.23 mA between 900 and 923 um.
+
+The fine straps are joined to the trunks through the Metal5 straps alone.
+At x = 935 um the VSS straps carry 0.25 mA at mid-height, rising to
+0.41 mA at y = 1506 um and 1.20 mA at 1929 um, the current of every fine
+strap to the east on its way to the north tap. Within 420 um of the north
+taps the fine straps therefore stand millivolts off the trunk, and the
+rails beside the trunk carry the datapath's current sideways, whatever the
+placement puts there.
+
+The change adds a VDD and a VSS Metal5 strap in the middle of each of the
+top seven strap periods (rows 400.5 and 403.5 from the core's south edge,
+then every 16 rows), so the strap pitch there is halved. Twelve of the
+fourteen lie where both macro columns stand and stop at their halos. The
+pair at y = 1706.67 and 1718.01 um runs through the channels between sample
+banks 0 and 1 and banks 4 and 5, whose mouths had room. No rail stack, tap,
+TopMetal1 patch or trunk changes, and the TopMetal1 supply shapes and
+supply pins of r8's routed DEF (08700f5) equal r7's. Along the same rail in r8 the
+trunk's stacks take 0.043 and 0.048 mA and the fine straps' stacks 0.037 to
+0.015 mA out to 1114 um, and at x = 935 um the straps carry 0.56 mA at y =
+1808 um where r7's carried 0.77 mA.
+
+.. code-block:: text
+
+   PASS: VDD Metal1: worst 81.1% of the limit, 0.214 mA in 0.44 um along (943.405, 1708.56)-(943.665, 1708.56), summed over 943.405 to 943.665
+   PASS: VSS Metal1: worst 81.1% of the limit, 0.214 mA in 0.44 um along (937.79, 1719.9)-(938.025, 1719.9), summed over 937.79 to 937.92
+   drop/VDD 0.54125 % (at most 1.2), 6.49 mV at clkbuf_leaf_72_clk_core (1231.27, 1330.84)
+   drop/VSS 0.53583 % (at most 1.2), 6.43 mV at hold76901 (1219.64, 1206.03)
+
+Both layouts were built with ``make gds`` at 8 threads and judged by
+``signoff run signoff/tarnow_pse.toml --only ir -j 4``, by ``check-em`` on
+its currents and by ``signoff run signoff/tarnow_pse.toml --only
+slack,electrical -j 4``, each on a saved copy of the layout
+(``-D build=``). Current figures are at 1.25 times peak, VDD first. The
+power is that of the drop analysis, summed over its instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r7, 220218a
+     - r8, 08700f5
+   * - Metal1, judged
+     - 81.5%, 108.6%
+     - 81.1%, 81.1%
+   * - rows across a rail in a finger's width, printed
+     - 61.4%, 68.2%
+     - 61.1%, 70.0%
+   * - Via1 to Via4
+     - 27.6%, 26.6%
+     - 25.7%, 25.6%
+   * - Metal4
+     - 39.7%, 31.7%
+     - 39.5%, 31.4%
+   * - Metal5
+     - 58.6%, 58.6%
+     - 57.3%, 57.6%
+   * - TopVia1
+     - 12.1%, 12.1%
+     - 11.9%, 11.8%
+   * - TopMetal1
+     - 11.8%, 9.8%
+     - 11.7%, 9.6%
+   * - static drop, sign-off
+     - 0.578%, 0.582%
+     - 0.541%, 0.536%
+   * - power of the drop analysis
+     - 250.8 mW
+     - 252.0 mW
+   * - global route overflow
+     - 4,629 tracks, 3 edges short
+     - 4,205 tracks, 0 edges short
+   * - worst channel mouth (banks 0 and 1, banks 4 and 5)
+     - 45 over (363, 358 of 412)
+     - 46 over (367, 366 of 412)
+   * - router violations, first pass and end
+     - 11,993, 0
+     - 11,387, 0
+   * - setup, ``func`` and ``mbist``, slow
+     - +0.890 ns
+     - +0.736 ns
+   * - setup, ``shift``, slow
+     - +5.118 ns
+     - +5.917 ns
+   * - hold, fast / typical / slow
+     - +0.069 / +0.115 / +0.162 ns
+     - +0.066 / +0.134 / +0.242 ns
+   * - standard-cell area
+     - 1.970 mm2
+     - 1.978 mm2
+
+The worst channel mouth in both is the west mouth between table banks
+1_0 and 1_1, which the change does not reach. ``check-trunk`` passes on
+both layouts and ``electrical`` passes on both.
+
+r8 meets the 85% bar on every judged wire and via, with both rails at
+81.1%, and its drop is below r7's. Setup (+0.660 ns) and power (254 mW) are
+met. Fast hold is +0.066 ns, 1.7 ps under release 1.2's +0.068 ns, on the
+scan path from ``u_regs.table_strobe_q[0]`` to the SCD pin of
+``u_pixel_pipe.g_fit_pass[1].u_fit.g_component[1].low_sum_q[0]``. r7's
+worst fast hold is a scan path as well. The new straps moved the placement
+to another draw, and fast hold moves by 0.02 ns between draws, so no
+second change was made for it. The hold target is therefore not met by
+this layout.
+
+Not checked: DRC, LVS, antennas and the whole sign-off of r8, its
+``power`` check, the fast corner's currents, the project's own grid
+analysis and the other own checks. The router's own check passed. The
+worst rows of r8 still lie between the west trunk pair and its first fine
+straps, 3.9 points under the bar, and a later draw can put a dense register
+group there again.

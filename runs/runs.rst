@@ -476,3 +476,21 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - 125
      - 15,587 at the first pass
      - -
+   * - :doc:`030_rail_pin_current`
+     - 220218a (r7)
+     - sign-off ``slack``, ``electrical``, ``ir``
+     - 0.89
+     - 0.00
+     - 0.069
+     - 45
+     - 0
+     - 1.97
+   * - :doc:`030_rail_pin_current`
+     - 08700f5 (r8)
+     - sign-off ``slack``, ``electrical``, ``ir``
+     - 0.74
+     - 0.00
+     - 0.066
+     - 46
+     - 0
+     - 1.98
