@@ -502,7 +502,7 @@ fourteen lie where both macro columns stand and stop at their halos. The
 pair at y = 1706.67 and 1718.01 um runs through the channels between sample
 banks 0 and 1 and banks 4 and 5, whose mouths had room. No rail stack, tap,
 TopMetal1 patch or trunk changes, and the TopMetal1 supply shapes and
-supply pins of r8's routed DEF (08700f5) equal r7's. Along the same rail in r8 the
+supply pins of r8's routed DEF (7181856) equal r7's. Along the same rail in r8 the
 trunk's stacks take 0.043 and 0.048 mA and the fine straps' stacks 0.037 to
 0.015 mA out to 1114 um, and at x = 935 um the straps carry 0.56 mA at y =
 1808 um where r7's carried 0.77 mA.
@@ -526,7 +526,7 @@ power is that of the drop analysis, summed over its instances.
 
    * - figure
      - r7, 220218a
-     - r8, 08700f5
+     - r8, 7181856
    * - Metal1, judged
      - 81.5%, 108.6%
      - 81.1%, 81.1%
@@ -567,8 +567,8 @@ power is that of the drop analysis, summed over its instances.
      - +0.890 ns
      - +0.736 ns
    * - setup, ``shift``, slow
-     - +5.118 ns
-     - +5.917 ns
+     - +3.934 ns
+     - +4.417 ns
    * - hold, fast / typical / slow
      - +0.069 / +0.115 / +0.162 ns
      - +0.066 / +0.134 / +0.242 ns

@@ -486,7 +486,7 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - 0
      - 1.97
    * - :doc:`030_rail_pin_current`
-     - 08700f5 (r8)
+     - 7181856 (r8)
      - sign-off ``slack``, ``electrical``, ``ir``
      - 0.74
      - 0.00
