@@ -216,12 +216,13 @@ Endpoints under each exception
 
 Each exception of a mode starts at the asynchronous inputs and ends at
 the pins that their paths reach. The table below gives these endpoints for
-release 1.2, from ``make exception-endpoints`` on the output of the whole
-sign-off run of ``make signoff`` on a clean clone of aff130f. It reads the
-effective SDC of each mode at the slow corner, with the routed layout,
-parasitics and SRAM views of that run. The false paths are left out while
-the paths are counted and the maximum delays are kept, because only the
-maximum delay times a path from a port without an input delay.
+release 2.0, from ``make exception-endpoints`` on the output of the whole
+sign-off run of release 2.0's layout, whose figures ``runs/signoff.csv``
+holds from 9973671 on. It reads the effective SDC of each mode at the
+slow corner, with the routed layout, parasitics and SRAM views of that
+run. The false paths are left out while the paths are counted and the
+maximum delays are kept, because only the maximum delay times a path from
+a port without an input delay.
 
 In each mode the ``set_max_delay`` and the ``set_false_path -hold`` start
 at the same ports and cover the same endpoints, so one row stands for
@@ -238,21 +239,21 @@ both.
    * - ``func``, ``mbist``
      - 4.0
      - ``rst_core_n``
-     - 4
+     - 3
      - ``RESET_B`` of ``u_core_reset.stage1`` and ``u_core_reset.stage2``,
-       ``A1`` of the bypass gates ``_152031_`` and ``_152032_``
+       ``A1`` of the bypass gate ``_130487_``
    * - ``func``, ``mbist``
      - 4.0
      - ``rst_axi_n``
      - 3
      - ``RESET_B`` of ``u_axi_reset.stage1`` and ``u_axi_reset.stage2``,
-       ``A1`` of the bypass gate ``_151514_``
+       ``A2`` of the bypass gate ``_130465_``
    * - ``func``, ``mbist``
      - 4.0
      - ``rst_fab_n``
      - 3
      - ``RESET_B`` of ``u_fab_reset.stage1`` and ``u_fab_reset.stage2``,
-       ``A1`` of the bypass gate ``_137071_``
+       ``A1`` of the bypass gate ``_130474_``
    * - ``func``
      - 4.0
      - ``test_mbist_en``
@@ -277,24 +278,27 @@ both.
      - 290
      - 290 ``RESET_B``
 
-The bypass gates are the ``sg13g2_a21oi_1`` cells that pass a port reset
-around its synchronizer when ``test_mode`` is high. With ``test_mode`` at 0
-the path ends at their ``A1`` input, which the timer then reports as an
-endpoint of the maximum delay without a check. In ``mbist`` the BIST
-request is held at 1, so it starts no path and its exception is not in
-that mode's file.
+The bypass gates are the AND-OR cells (``sg13g2_a21o`` and
+``sg13g2_a21oi``) that pass a port reset around its synchronizer when
+``test_mode`` is high. With ``test_mode`` at 0 the path ends at their
+input, which the timer then reports as an endpoint of the maximum delay
+without a check. In ``mbist`` the BIST request is held at 1, so it starts
+no path and its exception is not in that mode's file.
 
-Summed over the two exceptions of each mode, the endpoints come to 22 in
-``func``, 2,134 in ``shift`` and 20 in ``mbist``, 2,176 in all. This is
+Summed over the two exceptions of each mode, the endpoints come to 20 in
+``func``, 2,134 in ``shift`` and 18 in ``mbist``, 2,172 in all. This is
 the figure that sign-off records for what the exceptions cover.
 
-The same run on the sign-off output of release 1.1 (0ab18c3) gives 2,174.
-The two added endpoints are one pin, ``spare_g32_flop0/RESET_B``, counted
-once under each exception of ``shift`` from ``rst_core_n``. The flop is the
-STATUS[6] LINE_ERROR register of release 1.2. In release 1.1 its reset was
-held low by its spare group's tie cell, and the metal change joined it to
-the core reset, which in ``shift`` reaches it through the bypass. No other
-endpoint was added or removed in any mode.
+Release 1.2 (the clean clone of aff130f) gave 2,176. The ``shift`` rows
+are the same in count and kind, the STATUS[6] LINE_ERROR flop's reset pin
+among the 697 ``RESET_B`` in both, since release 2.0 synthesizes that flop
+from the RTL where release 1.2 joined the spare flop ``spare_g32_flop0`` to
+the core reset in metal. In ``func`` and ``mbist`` the core reset ends at
+one bypass gate in release 2.0 and at two in release 1.2 (``_152031_`` and
+``_152032_``), so each of its two exceptions in those modes covers one
+endpoint fewer. Gate names differ between the two syntheses. Release 1.2's endpoints were
+taken from the table that this chapter gave at 0757f8d, not from a second
+run of the script.
 
 Implementation constraints
 --------------------------
