@@ -9,7 +9,8 @@ release 1.1, T4 is a gap of the integration notes of release 1.1, and T5
 and T6 are the functional change of release 1.2 and its implementation in
 metal. Rows R12 to R16 are faults found in the plan of release 2.0, a
 base-layer respin of release 1.2 for more setup and supply current margin,
-and rows U1 to U6 are the items of that plan. Each
+and rows U1 to U6 are the items of that plan; R17 and R18 were found on
+release 2.0's layouts. Each
 row below is a fault shown with a worked case, the change made, and the test
 or run that covers it. A test named ``test=NAME`` is a run of the top-level
 testbench.
@@ -261,6 +262,27 @@ testbench.
        beside it.
      - ``make views-compare-cases`` (a moved pin and a moved tap fail);
        release 1.2's clean ``make signoff`` on 0757f8d (SIGNOFF PASS).
+   * - R17
+     - The trunk step widened the router's tapered ``clk_core`` stubs after
+       routing with the rule's end extension, which nothing checked: one
+       Metal5 stub ended 0.165 um from a VSS stack, under M5.b's 0.21 um,
+       while the router's own check passed.
+     - high
+     - Each widened stub is measured against the other nets' shapes on its
+       layer first, and keeps the router's end extension where the rule's
+       is too close; a stub that fits neither stays tapered and
+       ``check-trunk`` fails.
+     - Sign-off's ``drc`` and ``routing`` on release 2.0 (run record
+       "Release 2.0", with the step's report of the stub).
+   * - R18
+     - A grid change gives a new placement draw, and fast hold moves by
+       about 0.02 ns between draws: the draw with the top strap pairs read
+       +0.066 ns on a scan hop, under release 1.2's +0.068 ns.
+     - medium
+     - The routed repair works to a hold margin of 0.07 ns (17 more hold
+       buffers).
+     - Sign-off's slack check: +0.072 ns at the fast corner (run record
+       "Release 2.0").
    * - U1
      - Release 2.0 must be built from the RTL with release 1.2's function
        and the locked bench.
@@ -292,12 +314,12 @@ testbench.
        the 85% that leaves room for the estimates behind the currents.
      - high
      - Metal4 feeds beside the datapath trunks and Metal5 straps in the top
-       rows, from the current map (84.99% on release 1.2's placement).
-       Open on release 2.0's own draws (108.6% at worst in r5), after
-       density limits at one draw's hot spots and twice as many rail
-       stacks, which did not route.
-     - ``check-em`` on sign-off's currents (run record "Rail and pin
-       current density"); ``check_em_rails`` in the pending list.
+       rows, from the current map (84.99% on release 1.2's placement, up to
+       108.6% on release 2.0's own draws); then, from the current file, a
+       second Metal5 strap pair in each of the top seven strap periods,
+       where the straps carried the fine straps' current to the north taps.
+     - ``check-em`` on sign-off's currents of release 2.0: 81.1% on both
+       rails (run record "Rail and pin current density", fourth attempt).
    * - U5
      - The chip must see the same block as release 1.2.
      - high

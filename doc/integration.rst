@@ -47,8 +47,9 @@ The 144-bit pass-through bus enters west and leaves east in the same bit
 order, with ``pt_out[i]`` at the height of ``pt_in[i]``, so the wires between
 the copies run straight. The west copy's AXI4-Lite pins on its east edge
 then face the east copy, so the chip must keep a routing channel of at
-least 80 um between the copies. In the layout of release 1.0 (ceca43f) the pins lie as
-follows:
+least 80 um between the copies. The pins lie as follows, the same in
+every release from 1.0 (ceca43f) to 2.0, which ``make views-compare`` holds
+to release 1.2's abstract:
 
 .. list-table::
    :header-rows: 1
@@ -138,9 +139,9 @@ x = (2k+1) W/10 + 30 um (k = 0 to 4):
 The chip's TopMetal2 grid must land on all twenty taps of each copy. The
 static IR drop is shared between the two levels as :doc:`power` gives it.
 The chip's grid, from its bumps down to the taps, may drop at most 0.4% of
-the supply at the peak workload's power. The sign-off run of release 1.0
-(ceca43f) gave 244 mW for one copy at the peak workload and the typical
-corner.
+the supply at the peak workload's power. The sign-off run of release 2.0
+(9973671) gave 252.0 mW for one copy at the peak workload and the typical
+corner (release 1.2: 249.4 mW).
 
 Metal fill
 ----------
@@ -218,9 +219,9 @@ which can take setup or hold margin. No extraction with fill was run, and
 the size of this effect is not known.
 
 What the chip has for it is the slack of the whole sign-off run of
-``make signoff`` on a clean clone of aff130f (release 1.2, run record
-"Line error flag in metal"), with 5% OCV and the block's clock uncertainty.
-Release 1.2's metal change left these figures as release 1.1 had them.
+``make signoff`` on a clean clone of 9973671 (release 2.0, run record
+"Release 2.0"), with 5% OCV and the block's clock uncertainty. Release
+1.2's figures are given beside it.
 
 .. list-table::
    :header-rows: 1
@@ -228,29 +229,35 @@ Release 1.2's metal change left these figures as release 1.1 had them.
    * - check
      - modes
      - corner
-     - worst slack, release 1.2 (ns)
+     - worst slack, release 2.0 (ns)
+     - release 1.2 (ns)
    * - setup
      - ``func``, ``mbist``
      - slow
+     - +0.736
      - +0.394
    * - setup
      - ``shift``
      - slow
+     - +4.42
      - +4.22
    * - hold
      - every mode
      - fast
+     - +0.072
      - +0.068
    * - hold
      - every mode
      - typical
+     - +0.149
      - +0.131
    * - hold
      - every mode
      - slow
+     - +0.261
      - +0.219
 
-The setup margin in ``func`` is 5.0% of the 7.843 ns period. The chip must:
+The setup margin in ``func`` is 9.4% of the 7.843 ns period. The chip must:
 
 #. Fill Metal2 to Metal5 and TopMetal2 over the block's GDS to the
    densities above, with the kit's fill generator or a generator of its
@@ -323,7 +330,7 @@ and the SRAM macros are not on the chains.
 The 16 chains run from ``test_si[i]`` to ``test_so[i]``, and no chain
 inverts. Each scan end has 40% of its clock's period as its budget (16 ns
 in shift). The lengths below were traced through the routed netlist of
-release 1.0 (ceca43f) by the scan check of ``make signoff``:
+release 2.0 (9973671) by the scan check of ``make signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -331,12 +338,12 @@ release 1.0 (ceca43f) by the scan check of ``make signoff``:
    * - chains
      - clock
      - flops each
-   * - 0
+   * - 0 to 3, 5 to 8, 10 to 12
      - ``clk_core``
-     - 589
-   * - 1 to 13
+     - 594
+   * - 4, 9, 13
      - ``clk_core``
-     - 590
+     - 595
    * - 14
      - ``clk_axi``
      - 92
@@ -344,8 +351,8 @@ release 1.0 (ceca43f) by the scan check of ``make signoff``:
      - ``clk_fab``
      - 290
 
-The chains hold all 8,641 flops. The longest is 590 flops, so one load or
-unload takes 590 shift cycles (23.6 us at 25 MHz). The chains are stitched
+The chains hold all 8,701 flops. The longest is 595 flops, so one load or
+unload takes 595 shift cycles (23.8 us at 25 MHz). The chains are stitched
 by location after placement, and the ``clk_core`` flops are split into 14
 strips of equal count, so the lengths follow the flop count of each
 netlist. The first stage of each synchronizer sits on its chain directly

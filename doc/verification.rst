@@ -232,6 +232,13 @@ The project's own checks
        output folder
      - a missing effective SDC, a missing mode and a table cut short, by
        hand
+   * - clearance of the trunk's widened stubs (``flow/trunk_width.tcl``)
+     - every widened ``clk_core`` stub keeps the LEF spacing to the other
+       nets' wires, vias and special wires on its layer, or stays tapered
+       and fails ``check-trunk``
+     - the layout of 220218a, whose Metal5 stub with the rule's extension
+       lay 0.165 um from a VSS stack (the M5.b failure of r5's whole
+       sign-off); the step reported it and kept the router's extension
 
 Release 1.2
 -----------
