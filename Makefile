@@ -19,6 +19,7 @@ DESIGN_JSON ?= design.json
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
 # the refit count stays at the default of the RTL unless given here
 REFITS ?=
@@ -225,7 +226,6 @@ signoff-early: place
 	$(SIGNOFF) --early $(LAYOUT_DIR)/placed.def --out $(EARLY_OUT)
 
 # the whole sign-off run, then the project's own checks on the same layout
-SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
 signoff: gds
 	status=0
