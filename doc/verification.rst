@@ -110,7 +110,10 @@ The other two cannot be told from the design at the ports, and they remain
 as weaknesses of the bench. All twelve runs pass on copies of the RTL with
 each of them. With the new check, the mutant check alone on b7f8317 caught
 29 of 30 mutants over all modules (96.7%) and 19 of 20 in control logic
-(95%), and these two were its only survivors.
+(95%), and these two were its only survivors. The whole sign-off run of
+release 2.0 (``make signoff`` on a clean clone of 9973671) gives the same
+mutant figures and survivors, with 98.7% of lines and 98.1% of branches
+covered.
 
 .. list-table::
    :header-rows: 1

@@ -494,3 +494,21 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - 46
      - 0
      - 1.98
+   * - :doc:`033_release_2_0`
+     - 220218a
+     - whole sign-off, passed
+     - 0.89
+     - 0.00
+     - 0.069
+     - 45
+     - 0
+     - 1.97
+   * - :doc:`033_release_2_0`
+     - 1cfe477 (r9)
+     - whole sign-off, passed
+     - 0.74
+     - 0.00
+     - 0.072
+     - 46
+     - 0
+     - 1.98
