@@ -69,11 +69,6 @@ route are r8's (the placed DEF is the same).
    * - worst judged Metal1 rail, VDD / VSS
      - 81.5% / 108.6%
      - 81.1% / 81.1%
-     - RAILS_R9
-
-   * - worst judged Metal1 rail, VDD / VSS
-     - 81.5% / 108.6%
-     - 81.1% / 81.1%
      - 81.1% / 81.1%
    * - static drop, VDD / VSS
      - 0.58% / 0.58%
