@@ -80,6 +80,9 @@ between the columns.
 Activity
 --------
 
+The figures from here on are those of release 2.0, from ``make
+power-reports`` on the clean build of commit 9973671.
+
 The activity is that of the routed netlist, simulated at gate level through
 the peak window with the kit's cell and SRAM models. Every net of the
 layout then has its own toggle count, the clock tree, repair buffers and
@@ -99,13 +102,13 @@ result is ``activity/peak.saif`` (scope ``tb_tarnow_pse/dut``).
    * - item
      - figure
    * - netlist cells
-     - 144,110
+     - 151,753
    * - nets with activity, of the netlist's nets
-     - 150,538 of 150,538
+     - 157,167 of 157,167
    * - pins annotated by the timer
-     - 500,106
+     - 515,686
    * - pins without activity
-     - 4,061, unconnected ``Q_N`` outputs of flops and the like
+     - 5,113, unconnected ``Q_N`` outputs of flops and the like
    * - window recorded
      - 48,649.2 ns of 48,650.1 ns
 
@@ -116,7 +119,7 @@ Power is reported from the routed netlist, each corner's standard-cell and
 SRAM Liberty views, and the parasitics that the sign-off run extracted for
 that corner. The SRAM rows rest on the macros' Liberty energies, not on a
 model of the array, and are estimates. The fast SRAM view is at -55 C,
-against -40 C for the cells. The parasitics also hold the 117 antenna diodes
+against -40 C for the cells. The parasitics also hold the 103 antenna diodes
 of the layout, which the netlist leaves out, so the timer warns about their
 pins and their input capacitance is not counted.
 
@@ -128,17 +131,17 @@ pins and their input capacitance is not counted.
      - typical, 1.2 V, 25 C
      - fast, 1.32 V, -40 C
    * - sequential
-     - 63.1
-     - 76.6
-     - 91.9
+     - 63.7
+     - 77.4
+     - 93.0
    * - combinational
-     - 49.2
-     - 60.0
-     - 72.7
+     - 52.2
+     - 63.7
+     - 77.2
    * - clock
-     - 15.1
-     - 18.3
-     - 21.8
+     - 17.8
+     - 21.7
+     - 26.1
    * - SRAM macros (estimate)
      - 72.1
      - 86.3
@@ -148,20 +151,20 @@ pins and their input capacitance is not counted.
      - 29.4, 5.1, 51.8
      - 38.4, 6.9, 68.4
    * - leakage, all groups
-     - 0.15
+     - 0.16
      - 0.03
-     - 0.07
+     - 0.08
    * - total
-     - 199.5
-     - 241.2
-     - 300.1
+     - 205.8
+     - 249.2
+     - 310.0
 
 Static IR drop
 --------------
 
 The grid analysis reads the routed DEF, the typical views and parasitics and
 the peak activity, and solves each rail at the workload's own power
-(241.2 mW). The grid is linear, so its drops and currents are then scaled
+(249.2 mW). The grid is linear, so its drops and currents are then scaled
 by 1.25. The voltage sources are the twenty TopMetal1 taps, each a 20 um
 source at its pin's centre, at 1.2 V on VDD and 0 V on VSS. The SRAM
 current enters the grid at the supply pins of the macros' LEF abstracts, so
@@ -176,26 +179,25 @@ the drop near the macro columns is an estimate.
      - mean drop
      - worst point (um)
    * - VDD
-     - 9.18 mV
-     - 0.77%
-     - 5.84 mV
-     - (1211.9, 1421.8), Metal1, ``u_passthrough.pt_out[121]`` flop
+     - 8.14 mV
+     - 0.68%
+     - 5.35 mV
+     - (1229.3, 1330.7), Metal1, repair buffer ``rebuffer14556``
    * - VSS
-     - 9.00 mV
-     - 0.75%
-     - 5.82 mV
-     - (1304.0, 1341.6), Metal1, an output buffer of the datapath
+     - 8.07 mV
+     - 0.67%
+     - 5.32 mV
+     - (1209.9, 1206.1), Metal1, ``u_pixel_pipe.g_delay[4].g_samples.samples_q[91]`` flop
 
 Both rails stay under the block's 1.5% at 1.25 times peak power. The worst
-points lie in the datapath near the die's centre, about 600 um from the
-nearest tap. At the fast corner (300.1 mW at the workload's power) the same
-analysis gives 10.00 mV on VDD (0.76% of 1.32 V) and 9.81 mV on VSS
-(0.74%).
+points lie in the datapath north-west of the die's centre, 640 um (VDD) and
+780 um (VSS) from the nearest tap of their rail. The fast corner's drop was
+not run for release 2.0.
 
 .. figure:: images/ir_drop.png
 
    Static drop of VDD (top) and VSS (bottom) at 1.25 times peak power,
-   typical corner, 0 to 9.2 mV, north up. The white squares are the taps,
+   typical corner, 0 to 8.1 mV, north up. The white squares are the taps,
    and grey is where no cell terminal lies (the macro columns and the
    gradient banks). ``make power-map POWER_MAP=doc/images/ir_drop.png``
    draws it with ``scripts/ir_report.py`` from the analysis's voltage
@@ -225,33 +227,33 @@ passes at the typical corner:
      - VDD
      - VSS
    * - Metal1 rails
-     - 80.9%
-     - 85.8%
+     - 81.6%
+     - 81.9%
    * - Via1 to Via4
-     - 27.5%
-     - 31.8%
+     - 25.8%
+     - 25.6%
    * - Metal4
-     - 38.8%
-     - 30.5%
+     - 38.5%
+     - 30.6%
    * - Metal5
-     - 64.7%
-     - 65.2%
+     - 57.2%
+     - 57.5%
    * - TopVia1
-     - 12.3%
-     - 12.4%
+     - 11.8%
+     - 11.8%
    * - TopMetal1
-     - 9.5%
-     - 9.0%
+     - 11.4%
+     - 9.6%
 
-The worst segments are pieces of Metal1 rail right beside a via stack
-that brings the current down from a trunk or strap, at (807.2, 502.7) on
-VSS and (846.5, 514.1) on VDD, both in the west part of the datapath. The
-worst Metal5 segments are strap ends beside the middle taps. The analysis
-finds no current in Metal2 or Metal3 wires, which the grid uses only inside
-its via stacks. The figures above were read before the rails and pins were
-judged as one conductor, when 324,007 rows on VDD and 439,410 on VSS that lie
-in the cells' pins alone were only counted. The run record "Rail and pin
-current density" gives the judged figures of release 1.2.
+The worst segments are pieces of Metal1 rail beside the second trunk pair
+from the west (VDD at x = 847 um, VSS at x = 907 um), at y = 1708 to 1720
+um. On VDD the worst lies at (943.4, 1708.6), right beside the via stack
+that brings the current down from the TopMetal1 strap at x = 942.2 um, and
+on VSS at (937.8, 1719.9), 11 um east of the VSS trunk. Five more of the
+twenty lie at the same pair, between y = 1704 and 1731 um. The worst Metal5
+segments are strap ends beside the middle taps. The analysis finds no
+current in Metal2 or Metal3 wires, which the grid uses only inside its via
+stacks.
 
 A via array is listed once for each cut layer, so a stack of Via1 to Via4
 fills four rows.
@@ -266,54 +268,54 @@ fills four rows.
      - segment (um)
    * - 1
      - Metal1
-     - 80.9%
-     - 0.214 mA in 0.44 um
-     - (846.52, 514.08)-(847.335, 514.08)
+     - 81.6%
+     - 0.215 mA in 0.44 um
+     - (943.405, 1708.56)-(943.665, 1708.56)
    * - 2
-     - Metal5
-     - 64.7%
-     - 1.940 mA in 2.5 um
-     - (1387.24, 1917.93)-(1412.28, 1917.93)
+     - Metal1
+     - 71.2%
+     - 0.188 mA in 0.44 um
+     - (1991.89, 1769.04)-(1992.15, 1769.04)
    * - 3
      - Metal1
-     - 62.7%
-     - 0.166 mA in 0.44 um
-     - (2103.38, 1194.48)-(2103.64, 1194.48)
+     - 69.1%
+     - 0.182 mA in 0.44 um
+     - (812.225, 506.52)-(812.485, 506.52)
    * - 4
+     - Metal1
+     - 68.8%
+     - 0.182 mA in 0.44 um
+     - (901.025, 1731.24)-(901.285, 1731.24)
+   * - 5
+     - Metal1
+     - 67.5%
+     - 0.178 mA in 0.44 um
+     - (909.185, 1716.79)-(909.445, 1716.79)
+   * - 6
      - Metal1
      - 61.5%
      - 0.162 mA in 0.44 um
-     - (2146.95, 1217.16)-(2147.2, 1217.16)
-   * - 5
-     - Metal1
-     - 59.8%
-     - 0.158 mA in 0.44 um
-     - (847.265, 1927.8)-(847.525, 1927.8)
-   * - 6
-     - Metal5
-     - 59.6%
-     - 1.788 mA in 2.5 um
-     - (1387.24, 43.05)-(1412.28, 43.05)
+     - (928.105, 1708.56)-(928.11, 1708.56), across the rail
    * - 7
      - Metal1
-     - 58.6%
-     - 0.155 mA in 0.44 um
-     - (788.705, 506.52)-(788.965, 506.52)
+     - 59.0%
+     - 0.156 mA in 0.44 um
+     - (1993.94, 22.68)-(1994.2, 22.68)
    * - 8
      - Metal1
-     - 57.9%
-     - 0.153 mA in 0.44 um
-     - (860.065, 1912.68)-(860.325, 1912.68)
+     - 57.5%
+     - 0.152 mA in 0.44 um
+     - (900.325, 1935.36)-(900.665, 1935.36)
    * - 9
+     - Metal1
+     - 57.5%
+     - 0.152 mA in 0.44 um
+     - (900.065, 1935.36)-(900.325, 1935.36)
+   * - 10
      - Metal1
      - 57.2%
      - 0.151 mA in 0.44 um
-     - (847.22, 1443.96)-(847.48, 1443.96)
-   * - 10
-     - Metal1
-     - 55.1%
-     - 0.146 mA in 0.44 um
-     - (860.03, 1708.56)-(860.345, 1708.56)
+     - (869.78, 521.64)-(870.04, 521.64)
 
 .. list-table:: VSS, worst ten wires
    :header-rows: 1
@@ -325,54 +327,54 @@ fills four rows.
      - segment (um)
    * - 1
      - Metal1
-     - 85.8%
-     - 0.227 mA in 0.44 um
-     - (807.195, 502.74)-(807.535, 502.74)
+     - 81.9%
+     - 0.216 mA in 0.44 um
+     - (937.79, 1719.9)-(938.025, 1719.9)
    * - 2
-     - Metal5
-     - 65.2%
-     - 1.955 mA in 2.5 um
-     - (1510.08, 1929.27)-(1535.11, 1929.27)
+     - Metal1
+     - 71.1%
+     - 0.188 mA in 0.44 um
+     - (1456.27, 1924.02)-(1456.52, 1924.02)
    * - 3
      - Metal1
-     - 61.2%
-     - 0.162 mA in 0.44 um
-     - (957.39, 1251.18)-(957.93, 1251.18)
+     - 68.3%
+     - 0.180 mA in 0.44 um
+     - (918.585, 1712.34)-(918.845, 1712.34)
    * - 4
-     - Metal5
-     - 60.8%
-     - 1.823 mA in 2.5 um
-     - (1510.08, 54.39)-(1535.11, 54.39)
+     - Metal1
+     - 65.5%
+     - 0.173 mA in 0.44 um
+     - (2034.26, 18.9)-(2034.44, 19.395)
    * - 5
-     - Metal5
-     - 58.9%
-     - 3.533 mA in 5 um
-     - (1510.08, 116.34)-(1515.39, 116.58)
+     - Metal1
+     - 63.2%
+     - 0.167 mA in 0.44 um
+     - (2020.34, 1772.82)-(2020.49, 1773.32)
    * - 6
      - Metal1
      - 58.7%
      - 0.155 mA in 0.44 um
-     - (1001.12, 1780.38)-(1001.61, 1780.38)
+     - (1480.34, 1916.95)-(1480.54, 1915.96)
    * - 7
      - Metal1
-     - 56.5%
-     - 0.149 mA in 0.44 um
-     - (2070.03, 162.54)-(2070.41, 162.54)
+     - 58.3%
+     - 0.154 mA in 0.44 um
+     - (2006.1, 184.847)-(2006.22, 185.605)
    * - 8
      - Metal1
-     - 56.0%
-     - 0.148 mA in 0.44 um
-     - (906.51, 1258.74)-(907.05, 1258.74)
+     - 58.2%
+     - 0.154 mA in 0.44 um
+     - (963.375, 1704.78)-(963.65, 1704.78)
    * - 9
      - Metal5
-     - 55.4%
-     - 3.325 mA in 5 um
-     - (340.8, 19.33)-(345.645, 19.57)
+     - 57.5%
+     - 1.724 mA in 2.5 um
+     - (1509.74, 54.39)-(1535.11, 54.39)
    * - 10
      - Metal1
-     - 55.3%
+     - 55.1%
      - 0.146 mA in 0.44 um
-     - (2073.82, 812.7)-(2074.26, 812.7)
+     - (781.615, 518.232)-(781.745, 517.475)
 
 .. list-table:: VDD, worst ten vias
    :header-rows: 1
@@ -384,54 +386,54 @@ fills four rows.
      - centre (um)
    * - 1
      - Via4
-     - 27.5%
-     - 0.066 mA, 2 cuts
-     - (1431.6, 22.68)
+     - 25.8%
+     - 0.062 mA, 2 cuts
+     - (1442.6, 1927.8)
    * - 2
      - Via3
-     - 27.5%
-     - 0.066 mA, 2 cuts
-     - (1431.6, 22.68)
+     - 25.8%
+     - 0.062 mA, 2 cuts
+     - (1442.6, 1927.8)
    * - 3
      - Via2
-     - 27.5%
-     - 0.066 mA, 2 cuts
-     - (1431.6, 22.68)
+     - 25.8%
+     - 0.062 mA, 2 cuts
+     - (1442.6, 1927.8)
    * - 4
      - Via1
-     - 27.5%
-     - 0.066 mA, 2 cuts
-     - (1431.6, 22.68)
+     - 25.8%
+     - 0.062 mA, 2 cuts
+     - (1442.6, 1927.8)
    * - 5
      - Via4
-     - 27.3%
-     - 0.066 mA, 2 cuts
-     - (1431.6, 1935.36)
+     - 25.5%
+     - 0.061 mA, 2 cuts
+     - (1420.6, 1927.8)
    * - 6
      - Via3
-     - 27.3%
-     - 0.066 mA, 2 cuts
-     - (1431.6, 1935.36)
+     - 25.5%
+     - 0.061 mA, 2 cuts
+     - (1420.6, 1927.8)
    * - 7
      - Via2
-     - 27.3%
-     - 0.066 mA, 2 cuts
-     - (1431.6, 1935.36)
+     - 25.5%
+     - 0.061 mA, 2 cuts
+     - (1420.6, 1927.8)
    * - 8
      - Via1
-     - 27.3%
-     - 0.066 mA, 2 cuts
-     - (1431.6, 1935.36)
+     - 25.5%
+     - 0.061 mA, 2 cuts
+     - (1420.6, 1927.8)
    * - 9
-     - Via4
-     - 26.7%
-     - 0.064 mA, 2 cuts
-     - (1431.6, 1912.68)
-   * - 10
      - Via3
-     - 26.7%
-     - 0.064 mA, 2 cuts
-     - (1431.6, 1912.68)
+     - 24.0%
+     - 0.058 mA, 2 cuts
+     - (1484.69, 1927.8)
+   * - 10
+     - Via2
+     - 24.0%
+     - 0.058 mA, 2 cuts
+     - (1484.69, 1927.8)
 
 .. list-table:: VSS, worst ten vias
    :header-rows: 1
@@ -443,62 +445,61 @@ fills four rows.
      - centre (um)
    * - 1
      - Via4
-     - 31.8%
-     - 0.076 mA, 2 cuts
-     - (1491.6, 1931.58)
+     - 25.6%
+     - 0.062 mA, 2 cuts
+     - (1480.6, 18.9)
    * - 2
      - Via3
-     - 31.8%
-     - 0.076 mA, 2 cuts
-     - (1491.6, 1931.58)
+     - 25.6%
+     - 0.062 mA, 2 cuts
+     - (1480.6, 18.9)
    * - 3
      - Via2
-     - 31.8%
-     - 0.076 mA, 2 cuts
-     - (1491.6, 1931.58)
+     - 25.6%
+     - 0.062 mA, 2 cuts
+     - (1480.6, 18.9)
    * - 4
      - Via1
-     - 31.8%
-     - 0.076 mA, 2 cuts
-     - (1491.6, 1931.58)
+     - 25.6%
+     - 0.062 mA, 2 cuts
+     - (1480.6, 18.9)
    * - 5
      - Via4
-     - 28.7%
-     - 0.069 mA, 2 cuts
-     - (1491.6, 18.9)
+     - 25.0%
+     - 0.060 mA, 2 cuts
+     - (1502.6, 18.9)
    * - 6
      - Via3
-     - 28.7%
-     - 0.069 mA, 2 cuts
-     - (1491.6, 18.9)
+     - 25.0%
+     - 0.060 mA, 2 cuts
+     - (1502.6, 18.9)
    * - 7
      - Via2
-     - 28.7%
-     - 0.069 mA, 2 cuts
-     - (1491.6, 18.9)
+     - 25.0%
+     - 0.060 mA, 2 cuts
+     - (1502.6, 18.9)
    * - 8
      - Via1
-     - 28.7%
-     - 0.069 mA, 2 cuts
-     - (1491.6, 18.9)
+     - 25.0%
+     - 0.060 mA, 2 cuts
+     - (1502.6, 18.9)
    * - 9
      - Via4
-     - 28.6%
-     - 0.069 mA, 2 cuts
-     - (1491.6, 26.46)
+     - 24.2%
+     - 0.058 mA, 2 cuts
+     - (1480.6, 26.46)
    * - 10
      - Via3
-     - 28.6%
-     - 0.069 mA, 2 cuts
-     - (1491.6, 26.46)
+     - 24.2%
+     - 0.058 mA, 2 cuts
+     - (1480.6, 26.46)
 
-At the fast corner's currents (``POWER_IR_CORNER=fast``) the worst Metal1
-rail reads 90.2% on VSS and 87.1% on VDD, and Metal5 71.8%. The fast corner
-is at -40 C, while the limit is derated for a 125 C junction, so the
-typical corner is the one judged here. On the layout of 0ae6725 the fast
-corner's currents had read 103.4% on four VSS rail segments beside the
-trunk at x = 2076.24 um (run record "Peak workload power, drop and current
-density").
+The fast corner's currents (``POWER_IR_CORNER=fast``) were not checked for
+release 2.0. The fast corner is at -40 C, while the limit is derated for a
+125 C junction, so the typical corner is the one judged here. On the layout
+of 0ae6725 the fast corner's currents had read 103.4% on four VSS rail
+segments beside the trunk at x = 2076.24 um (run record "Peak workload
+power, drop and current density").
 
 Reports
 -------
@@ -507,12 +508,10 @@ Reports
 and the parasitics of its sign-off run, those of the normal build
 (``build/layout``, ``build/flow/results``, ``build/signoff/tarnow_pse``)
 unless ``POWER_DEF``, ``POWER_NETLIST`` and ``POWER_SPEF_DIR`` name a saved
-copy. It fails when a check fails. Each figure here comes from the build
-of release 1.0 (commit ceca43f): ``make signoff`` on a clean checkout,
-then ``make power-reports`` on the same build, and the fast-corner drop
-and current density from ``make power-ir POWER_IR_CORNER=fast`` and
-``check-em`` on its currents. The run record "Peak workload power, drop
-and current density" gives the same reports on the layout of 0ae6725.
+copy. It fails when a check fails. The release figures are made by ``make
+signoff`` on a clean checkout, then ``make power-reports`` on the same
+build. The run record "Peak workload power, drop and current density" gives
+the same reports on the layout of 0ae6725.
 
 .. list-table::
    :header-rows: 1
