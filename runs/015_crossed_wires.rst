@@ -126,3 +126,44 @@ That is not the form that failed: on 497f8c6 and in the release 1.0 copy
 the point's first-listed segment was the drop to the pin, which neither new
 copy has, and the release 1.0 copy was not run again. The tool row and the
 reroute step therefore stay. DRC and LVS were not run on the copies.
+
+Retry with sign-off 1.6d on release 1.0 built again
+---------------------------------------------------
+
+The installed sign-off was still 1.6d. Release 1.0 (ceca43f) was built
+again, and the flow's reroute step found no point (``reroute: 0 nets``).
+In a copy of its routed DEF the routing of ``_005867_`` was written as in
+``stub_crossed.def``, with the drop to ``_141180_`` A2 listed first and the
+0.48 um segment added from below. The netlist and GDS were kept unchanged.
+The query of ``make checks-cases`` found this point and no other in the
+copy (``reroute: _005867_ has four wire ends and a via at Metal2 1294080
+791700``), and none in the release DEF.
+
+The parasitics check ran on each layout with ``-j 4``, beside the kit's
+whole deck on another build. The copy failed and the net is still split.
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 418 s
+           fail slow_1p08V_125C: 1 of 150538 loaded nets have no or partial parasitics (unrouted or open?): _005867_
+           fail typ_1p20V_25C: 1 of 150538 loaded nets have no or partial parasitics (unrouted or open?): _005867_
+           fail fast_1p32V_m40C: 1 of 150538 loaded nets have no or partial parasitics (unrouted or open?): _005867_
+
+The slow corner's SPEF holds the same six resistors as before, with
+``*276020:A2`` and ``*5464:36`` apart from the driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Points found by the query
+     - Parasitics, sign-off 1.6d
+   * - Release 1.0, built again
+     - 0
+     - pass, 3 of 3 items (438 s)
+   * - Same layout with ``_005867_`` rewritten
+     - 1
+     - fail, ``_005867_`` partial at each corner (418 s)
+
+The sign-off version has not changed, so the tool row and the reroute step
+stay. DRC and LVS were not run on the copy.
