@@ -150,10 +150,10 @@ The block draws no metal fill, and the chip must fill Metal2 to Metal5 and
 TopMetal2 over its outline before tape-out. The density rules are those of
 *SG13G2 Open Source Layout Rules* (Rev. 0.4), sections 5.17 "Metal(n=2-5)",
 5.18 "Metal(n=1-5):filler" and 5.25 "TopMetal2", and the kit's DRC deck
-checks them with the same figures. The last column gives the markers that
-the kit's whole deck left on the routed layouts of release 1.1 and of
-release 1.2, the same on both (run records "The kit's whole DRC deck" and
-"Line error flag in metal").
+checks them with the same figures. The last two columns give the markers
+that the kit's whole deck left on the routed layouts of release 1.2 (the
+same as release 1.1's) and of release 2.0 (run records "The kit's whole
+DRC deck", "Line error flag in metal" and "Release 2.0").
 
 .. list-table::
    :header-rows: 1
@@ -162,36 +162,43 @@ release 1.2, the same on both (run records "The kit's whole DRC deck" and
      - layer
      - area
      - density at least
-     - markers on the block
+     - markers, release 1.2
+     - markers, release 2.0
    * - M2.j, M3.j, M4.j, M5.j
      - Metal2 to Metal5, each
      - whole die
      - 35%
+     - 1 each
      - 1 each
    * - M2Fil.h
      - Metal2 and its fill
      - every 800 x 800 um window
      - 25%
      - 16 windows
+     - 16 windows
    * - M3Fil.h
      - Metal3 and its fill
      - every 800 x 800 um window
      - 25%
      - 8 windows
+     - 7 windows
    * - M4Fil.h
      - Metal4 and its fill
      - every 800 x 800 um window
      - 25%
      - 7 windows
+     - 5 windows
    * - M5Fil.h
      - Metal5 and its fill
      - every 800 x 800 um window
      - 25%
      - 21 windows
+     - 22 windows
    * - TM2.c
      - TopMetal2
      - whole die
      - 25%
+     - 1
      - 1
 
 The deck steps its windows by 400 um. In the block's own run the outline

@@ -218,6 +218,27 @@ the comparison reads and does not compare: the router's antenna diodes and
 the gates behind each pin differ with the layout. The exception table of
 release 2.0 is in the constraints chapter.
 
+Whole DRC deck
+--------------
+
+``make drc-deck`` ran the kit's whole deck, main, extra and density rules,
+on the same build's GDS after the release run, in 51 minutes with the
+views and power reports done. A first start on main's build of the same
+layout, beside the clean sign-off, was stopped at low memory and gave no
+verdict.
+
+.. code-block:: text
+
+   PASS: gds/wires
+   PASS: gds/cells
+   PASS: deck
+   drc-deck: 3 passed, 9 left to the chip's fill, 0 failed
+
+The nine rules left to the chip are the density rules of
+``signoff/chip_fill_rules``, with 16, 7, 5 and 22 windows under 25% on
+Metal2 to Metal5 (release 1.2: 16, 8, 7 and 21) and one global marker each
+for Metal2 to Metal5 and TopMetal2.
+
 Not checked
 -----------
 

@@ -11,10 +11,10 @@ the sensor.
 
 <img src="doc/images/layout.png" alt="routed layout" width="480">
 
-The picture is the routed layout of release 1.2 (`make picture`, from the
-edited DEF of aff130f), with the supply grid hidden: sample banks at the top of
-both macro columns, then the table copies, and the two gradient banks in the
-south of the datapath.
+The picture is the routed layout of release 2.0 (`make picture`, from the
+routed DEF of 9973671), with the supply grid hidden: sample banks at the top
+of both macro columns, then the table copies, and the two gradient banks in
+the south of the datapath.
 
 ## Releases
 
@@ -23,17 +23,48 @@ south of the datapath.
 | 1.0 | ceca43f | the signed-off block, hand-off views and power reports |
 | 1.1 | 0ab18c3 | spare cells for metal-only fixes, the kit's whole DRC deck, no cell that drives nothing |
 | 1.2 | 0757f8d | STATUS[6] LINE_ERROR, made in metal alone on release 1.1's routed database (layout as cut at aff130f) |
+| 2.0 | 9973671 | a base-layer respin of release 1.2 from the RTL, with more setup margin and more supply current margin |
 
-Release 2.0 is in work. It is a base-layer respin of release 1.2, built
-from the RTL, with release 1.2's function, outline, pins and supply taps,
-more setup margin and more supply current margin. From 2a67160 on, the
-repository builds release 2.0: `rtl/` holds the LINE_ERROR change, the
-testbench and model are the locked ones (release 1.2's), and release 1.2's
-metal-only build (`eco/`, the change's own sign-off configuration and its
-make targets) stands at 0757f8d, where it still builds. Release 2.0 has no
-clean sign-off yet, so the table of targets below still gives release 1.2's
-figures, and the section "Release 2.0 so far" gives the runs of release
-2.0.
+Release 2.0 is commit 9973671. It has release 1.2's function, outline,
+pins and supply taps, and is built from the RTL, with the LINE_ERROR change
+in `rtl/` and the locked testbench and model. `make signoff` on a clean
+clone of it, with no lock folder beside it, rebuilt the block from the RTL
+and gave `SIGNOFF PASS` (30 passed, `record` and `faults` among them;
+`lock`, `frozen`, `rebuilt` and `levels` not applicable), and the project's
+own checks gave 9 passed, 0 failed, in 45 minutes. Its routed DEF is byte
+for byte that of the recorded run. No other whole sign-off ran beside it;
+the kit's whole deck ran beside it for 21 minutes and was stopped when
+memory ran low. On the same build,
+`signoff run signoff/tarnow_pse.toml --release` gave `SIGNOFF PASS` (30
+passed, the same four not applicable) in 29 minutes, `make views
+views-check` built and read back every hand-off view (6 passed, 0 failed),
+the abstract equal to release 1.2's in size, all 627 signal pins with their
+shapes and order, the twenty taps and the obstructions, and `make
+power-reports` passed (drop 0.68% and 0.67% at 1.25 times peak, worst wire
+81.9%). `make drc-deck` on the same build (51 minutes) found every main and
+extra rule clean, with the nine density rules that only the chip's metal
+fill can meet left to it. `make eco-trial` on the same build joined
+a spare flop's input to a spare gate of its group with 0 router
+violations, which sign-off's frozen check passed, and failed the check on
+the variant that moves one spare cell by one site. The commits after
+9973671 change documents, run records and a report target of the Makefile
+only (run record "Release 2.0").
+
+Release 2.0 changes the following against release 1.2:
+
+- RTL (03904c2): the table word register is copied once for each group of
+  table macros, and each light entry merges a write with its own value.
+- Repair: to 0.3 ns of setup margin after the clock tree and 0.4 ns after
+  routing, with 15% slew and capacitance margins, and to 0.07 ns of hold
+  margin after routing; the registers behind the data inputs get 0.05 ns
+  more hold margin.
+- Synthesis keeps the three synchronized reset nets, so that no logic
+  behind a synchronizer's output is fed from the port reset.
+- Supply grid: Metal4 feeds beside the datapath trunks, two Metal5 straps
+  in the top rows, and a second Metal5 strap pair in each of the top seven
+  strap periods. Taps, tap patches and trunks are release 1.2's.
+- The clock trunk's widened stubs keep the layer's spacing to every other
+  net.
 
 Release 1.2 is commit 0757f8d. `make signoff` on a clean clone of it, with
 no lock folder beside it, rebuilt release 1.1 from the RTL, applied the
@@ -46,7 +77,10 @@ runs and timing sessions), where one other run was the aim; memory stayed
 above 4 GB free. That build's LEF abstract is the reference view
 `views/reference/tarnow_pse_1_2.lef`. The layout is the one cut at aff130f,
 whose own clean run is described next; the later commits up to 0757f8d add
-the record of its exception figures and documents only.
+the record of its exception figures and documents only. Since 2a67160 the
+repository builds release 2.0, and release 1.2's metal-only build (`eco/`,
+its own sign-off configuration and make targets) stands at 0757f8d, where
+it still builds.
 
 Release 1.2 was cut at aff130f. It adds STATUS[6] LINE_ERROR, which every
 short line and extra beat sets and which holds until the core reset or the
@@ -111,7 +145,7 @@ denser near the control logic, with their map in `doc/spare_map.csv`
 of them passing sign-off's frozen check with `base_layers` (run record
 "Metal-only ECO trial on the spare cells").
 
-## Release 2.0 so far
+## Release 2.0
 
 Repair trace. The two cuts of release 1.1 (6618e47 and 5017ecc) part at
 the improvement pass of detailed placement, whose routing-room estimate
@@ -131,79 +165,68 @@ table word is now registered once for each group of table macros and each
 light entry merges a write with its own value (03904c2); the next classes
 all had size-1 drivers on 180 to 300 fF that no repair step saw under its
 margin, so repair now works to 0.3 ns after the clock tree and 0.4 ns after
-routing, and the registers behind the data inputs get 0.05 ns more hold
-margin (run records "Setup path classes of release 1.2" and "Setup margin
+routing (run records "Setup path classes of release 1.2" and "Setup margin
 of release 2.0").
 
-Grid change. `check-em` now judges a Metal1 rail and the cell supply pins on
+Grid change. `check-em` judges a Metal1 rail and the cell supply pins on
 it as one conductor. Release 1.2 reads 94.7% of the derated limit on VDD
-and 72.1% on VSS that way, under the limit and over the 85% that release
-2.0 needs. From the current map, the worst rails draw their current from
-the two-cut stacks beside the datapath trunks, 84 um from the next stack of
-their net, and from the trunks' stacks near the taps; Metal4 feeds halfway
-along those runs and two Metal5 straps in the top rows brought release
-1.2's placement to 84.99% (run record "Rail and pin current density").
-On release 2.0's own draws the hot rails move with the dense, busy
-registers (the top rows by the sample inputs in r3, the middle of the west
-datapath in r5), and the same grid reads 102 to 109% there, over the
-derated limit itself. Placement density limits at the hot spots of one draw
-moved them elsewhere (91.3% and 118.1% on two tries). A rail stack every
-20 um across the datapath, twice as many, took the routing room of the
-macro channels' mouths (125 tracks over at the worst, 875 global-route
-edges short of tracks) and did not route, so it was stopped (run r6). The
-supply current margin is therefore open after three attempts, with r5's
-figure; stacks kept away from the channel mouths were not tried.
+and 72.1% on VSS that way. Metal4 feeds halfway along the 84 um rail runs
+beside the datapath trunks and two Metal5 straps in the top rows brought
+release 1.2's placement to 84.99%, but release 2.0's own draws read up to
+108.6% in the top 490 um of the die, beside a trunk. Placement density
+limits at the hot spots moved the peak elsewhere, and a rail stack every
+20 um did not route. The current file then showed why the peak stays near
+the north taps: the fine straps reach the trunks through the Metal5 straps
+alone, which carry up to 1.2 mA there against 0.25 mA at mid-height, so
+the rails beside a trunk carried the datapath's current sideways. A second
+Metal5 strap pair in each of the top seven strap periods takes both rails
+to 81.1% (run record "Rail and pin current density", fourth attempt).
 
-| target | release 1.2 | release 2.0, best run so far (r5) |
-|---|---|---|
-| setup, `func` and `mbist`, slow | +0.394 ns | +0.890 ns |
-| setup, `shift`, slow | +4.22 ns | +3.93 ns |
-| hold, fast / typical / slow | +0.068 / +0.131 / +0.219 ns | +0.069 / +0.115 / +0.162 ns |
-| synthesized cells | 124,496 | 125,385 |
-| power, peak workload, typical | 249.4 mW | 250.8 mW |
-| static IR drop VDD / VSS | 0.60 / 0.58% | 0.58 / 0.58% |
-| worst judged supply wire at 1.25 times peak | 94.7% | 108.6% (VSS Metal1; VDD 81.5%) |
+Hold and the trunk. The new straps gave another placement draw, whose fast
+hold read +0.066 ns on a scan hop; the routed repair now works to a hold
+margin of 0.07 ns, which added 17 hold buffers and gives +0.072 ns. The
+trunk step's widened stubs are now measured against the other nets first,
+since one Metal5 stub of an earlier layout ended 0.165 um from a VSS stack
+(M5.b wants 0.21 um) where the router's own check had passed (run record
+"Release 2.0").
 
-These figures come from the whole sign-off of r5, a build of 13ce544
-(`signoff run --record` in a clone, not committed), and from `check-em` on
-its currents. It passed every check but `drc` and `routing`, which both
-failed on one Metal5 spacing (M5.b) between a VSS Metal5 strap and the
-`clk_core` trunk at (1356.83, 1448.01) um, where the router's own check
-had passed; `lock` and `record` were not applicable. The project's own
-checks on r5 gave 8 passed and 1 failed (`check-em`); `check-spares`
-passed with no spare in use (largest distance to a group 392 um). The
-whole sign-off of r4 (the same tree before the reset nets were kept in
-synthesis) failed crossings, electrical and clocks, which r5 passes.
+Cells. Synthesis gives 125,363 cells (release 1.2: 124,496 with the
+change's five), 0.7% more, from the table word's copies and the light
+merge. The placed layout has 151,834 cells and 1.978 mm2 against 146,879
+and 1.928 mm2, 3.4% and 2.6% more. The growth is repair against the wider
+margins: 6,696 more setup repair cells (rebuffers and remapped cones,
++61,697 um2) and 987 more hold buffers (+9,468 um2), while slew and
+capacitance repair took 1,292 fewer (`make cell-kinds` on both layouts,
+run record "Release 2.0").
 
 ## Targets and results
 
-Figures of release 1.2 from the whole sign-off run of `make signoff` on a
-clean clone of aff130f, the project's own checks of the same run, and the
-runs named in the last column on the same build. Every figure that release
-1.1 also has is unchanged by the metal change.
+Figures of release 2.0 from the whole sign-off run of `make signoff` on a
+clean clone of 9973671, the project's own checks of the same run, and the
+runs named in the last column on the same build. Release 1.2's figures are
+those of its clean run (aff130f and 0757f8d).
 
-| target | required | measured | from |
-|---|---|---|---|
-| core clock at the slow corner, 5% OCV, 3% uncertainty | 7.843 ns (127.5 MHz) | setup slack +0.394 ns (`func`, `mbist`), +4.22 ns (`shift`) | sign-off |
-| hold, slow and fast corners, every mode | slack at least 0 (+20 ps aimed) | +0.068 ns (fast), +0.131 ns (typical), +0.219 ns (slow) | sign-off |
-| throughput, sustained workload | 1 pixel a cycle | 1.00 | testbench in sign-off |
-| normal and albedo after the bank read | within 36 core cycles | 34 cycles, RTL and routed netlist | testbench, `check-latency-netlist` |
-| pass-through latency | exactly 2 fabric cycles | 2, RTL and routed netlist | testbench, `check-latency-netlist` |
-| cell count | about 115,000 | 124,496 in `files.synth` (release 1.1's 124,491 and the change's 5; 121,927 without buffers and ties), 146,879 placed with 1,325 spare cells | sign-off |
-| outline | 3:2 at 62% utilization | 2923.2 x 1948.8 um, die_area_um2 5,696,732; 62.1% placed with the spares, 61.5% without | sign-off `goals`, floorplan check |
-| static IR drop | 1.2% at the workload's power (the block's share of 2% at 1.25 times peak) | 0.60% VDD, 0.58% VSS | sign-off |
-| static IR drop at 1.25 times peak, own grid analysis | 1.5% | 0.75% VDD, 0.73% VSS (typical) | `power-ir` |
-| supply wires and vias at 1.25 times peak current | 60% of the LEF's DC limit | 94.7% at worst (a VDD Metal1 rail) on sign-off's currents, 94.9% on the own analysis | `check-em`, `power-em` |
-| clk_core trunk, pin to first buffer tier | twice minimum width | 0.4 um on all 22 segments | `check-trunk` |
-| DRC (kit's main rules), LVS, antennas | clean | clean | sign-off |
-| DRC, the kit's whole deck (main, extra and density rules) | clean, or a rule that needs the chip listed | every main and extra rule clean; nine density rules need the chip's metal fill (below) | `drc-deck` |
-| memory BIST on the routed netlist | all 22 macros pass | pass, and two injected stuck bits found | `check-bist-netlist` |
-| scan | every flop on a chain, spare flops aside | 16 chains, 8,642 flops with the change's, shifted on the netlist; 105 spare flops off the chains | `check-scan` |
-| spare cells | fixed, whole, untouched by repair but for the listed ones | 53 groups, 18,367 um2 (0.96% of the other cells); largest distance to a group 392 um; 5 used by release 1.2 | `check-spares` |
-| metal-only change | no cell added, removed, resized or moved; Via4 and above unchanged | 0 of each, 18 nets routed again, frozen check passes | sign-off `frozen`, `goals` |
-| slack through the changed nets | positive in every mode and corner | setup +1.874 ns, hold +0.175 ns | `eco-paths` |
-| cells that drive nothing | none but spares | none | `check-unloaded` |
-| power, peak workload | none | 249 mW typical (sign-off); 203.7, 246.7 and 307.0 mW at slow, typical and fast | sign-off, `power-reports` |
+| target | required | release 2.0 | release 1.2 | from |
+|---|---|---|---|---|
+| core clock at the slow corner, 5% OCV, 3% uncertainty | 7.843 ns (127.5 MHz) | setup slack +0.736 ns (`func`, `mbist`), +4.42 ns (`shift`) | +0.394 ns, +4.22 ns | sign-off |
+| hold, slow and fast corners, every mode | slack at least 0 (+20 ps aimed) | +0.072 ns (fast), +0.149 ns (typical), +0.261 ns (slow) | +0.068, +0.131, +0.219 ns | sign-off |
+| throughput, sustained workload | 1 pixel a cycle | 1.00 | 1.00 | testbench in sign-off |
+| normal and albedo after the bank read | within 36 core cycles | 34 cycles, RTL and routed netlist | 34 | testbench, `check-latency-netlist` |
+| pass-through latency | exactly 2 fabric cycles | 2, RTL and routed netlist | 2 | testbench, `check-latency-netlist` |
+| cell count | about 115,000 | 125,363 in `files.synth` (122,762 without buffers and ties), 151,834 placed with 1,325 spare cells | 124,496 and 146,879 | sign-off, `cell-kinds` |
+| outline | 3:2 at 62% utilization | 2923.2 x 1948.8 um, die_area_um2 5,696,732; 62.5% placed with the spares | the same outline, 62.1% | sign-off `goals`, floorplan check |
+| static IR drop | 1.2% at the workload's power (the block's share of 2% at 1.25 times peak) | 0.54% VDD, 0.54% VSS | 0.60% VDD, 0.58% VSS | sign-off |
+| static IR drop at 1.25 times peak, own grid analysis | 1.5% | 0.68% VDD, 0.67% VSS (typical) | 0.75% VDD, 0.73% VSS | `power-ir` |
+| supply wires and vias at 1.25 times peak current | 60% of the LEF's DC limit (85% of it aimed in release 2.0) | 81.1% at worst on sign-off's currents (a VDD and a VSS Metal1 rail), 81.9% on the own analysis | 94.7% (VDD Metal1) | `check-em`, `power-em` |
+| clk_core trunk, pin to first buffer tier | twice minimum width | 0.4 um on all 18 segments | 0.4 um on 22 | `check-trunk` |
+| DRC (kit's main rules), LVS, antennas | clean | clean | clean | sign-off |
+| DRC, the kit's whole deck (main, extra and density rules) | clean, or a rule that needs the chip listed | every main and extra rule clean; nine density rules need the chip's metal fill (below) | nine density rules left to the chip's fill | `drc-deck` |
+| memory BIST on the routed netlist | all 22 macros pass | pass, and two injected stuck bits found | the same | `check-bist-netlist` |
+| scan | every flop on a chain, spare flops aside | 16 chains, 8,701 flops, shifted on the netlist; 106 spare flops off the chains | 8,642 flops | `check-scan` |
+| spare cells | fixed, whole, unused | 53 groups, 18,367 um2 (0.94% of the other cells); largest distance to a group 392 um; none used | 5 used by the metal change | `check-spares` |
+| the same block at the chip | release 1.2's outline, pins and taps | outline, 627 signal pins with their shapes and order, 20 taps and the obstructions equal to release 1.2's abstract | (the reference) | `views-compare` |
+| cells that drive nothing | none but spares | none | none | `check-unloaded` |
+| power, peak workload | at most 254 mW typical in release 2.0 | 252.0 mW typical (sign-off); 205.8, 249.2 and 310.0 mW at slow, typical and fast | 249.4 mW; 203.7, 246.7, 307.0 mW | sign-off, `power-reports` |
 
 The block is one level, so no flat timing across a hierarchy applies: every
 check times the whole block as it is.
@@ -214,45 +237,87 @@ The RTL was frozen at 71c8d7a. The first exception is release 1.2's
 STATUS[6] LINE_ERROR (0788b4c), which firmware needed to tell whether a run
 met a bad line; it was a patch of three files applied to a copy and built
 in metal on release 1.1's layout, and release 2.0 folds the same change into
-`rtl/` (the commit that switches the build to release 2.0). Any later RTL
-change of release 2.0 is listed here with its commit and the path report
-that gave its reason. The 3:2 outline that
-62% utilization gives, in the steps of the floorplan chapter, is 2923.2 x
-1948.8 um, die_area_um2 = 5,696,732, which the locked limits hold as a
-goal. The routed standard-cell area is 1.928 mm2 in release 1.1, spare cells
-included.
+`rtl/` (2a67160, the commit that switches the build to release 2.0). The
+second is release 2.0's 03904c2, which registers the table word once for
+each group of table macros and merges each light entry's write with its own
+value, from the path classes of release 1.2 (run record "Setup path classes
+of release 1.2"); the function at the ports is unchanged, and the locked
+testbench passes on it. The 3:2 outline that 62% utilization gives, in the
+steps of the floorplan chapter, is 2923.2 x 1948.8 um, die_area_um2 =
+5,696,732, which the locked limits hold as a goal. The routed
+standard-cell area is 1.978 mm2 in release 2.0 and 1.928 mm2 in release
+1.1 and 1.2, spare cells included.
 
 ## What is closed and what is open
 
-Closed so far in release 2.0 (the release itself is open):
+Closed in release 2.0:
 
 - The build is release 2.0's, from the RTL, with the locked testbench and
-  model; `signoff lock` passes and CI passed on 2a67160.
-- Setup at least +0.660 ns in `func` and `mbist` and fast hold at least
-  +0.068 ns: r5 reads +0.890 ns and +0.069 ns in sign-off's slack check.
+  model (`signoff lock` passes), and the whole sign-off of a clean clone
+  passes with the figures recorded in `runs/signoff.csv`.
+- Setup at least +0.660 ns in `func` and `mbist` (+0.736 ns), fast hold
+  at least release 1.2's +0.068 ns (+0.072 ns) and power at most 254 mW
+  (252.0 mW).
+- Every judged supply wire and via at 1.25 times peak current is at most
+  85% of the derated limit (81.1%), with taps, tap patches and trunks
+  unchanged; `check-em` judges a rail and the cell supply pins on it as
+  one conductor, and fails on a case where each is under the limit and
+  both are over it (`tests/cases/em_rail_pin`).
 - The repair trace between the two cuts of release 1.1, and the path
   classes of release 1.2, each with its run record.
-- `check-em` judges a rail and the cell supply pins on it as one
-  conductor, and fails on a case where each is under the limit and both
-  are over it (`tests/cases/em_rail_pin`).
+- The same block at the chip: the LEF abstract equals release 1.2's in
+  size, signal pins, taps and obstructions (`make views-compare`). The
+  spare groups are unused and whole (`check-spares` with no list), and a
+  metal-only edit of them passes the frozen check (`make eco-trial`).
+- The endpoints under each timing exception are listed for release 2.0 in
+  the constraints chapter (`make exception-endpoints`), with what changed
+  against release 1.2.
 - Release 1.2 is named at 0757f8d, whose clean `make signoff` passed, and
   its LEF abstract is the reference view that `make views-compare` holds
   release 2.0 to; the comparison fails on a moved pin and a moved tap.
-- The endpoints under each timing exception are listed in the constraints
-  chapter (`make exception-endpoints`); the two that release 1.2 added are
-  the LINE_ERROR flop's reset pin under both `shift` exceptions from
-  `rst_core_n`.
-- `eco_equiv` left the pending list: the whole sign-off of r4, a release
-  2.0 layout, proved the layout equal to the synthesis of the RTL with the
-  change (`equiv`, 6 of 6), and CI's equivalence proof of the routed
-  netlist against the RTL passes.
+- `eco_equiv` left the pending list: sign-off's `equiv` proves release
+  2.0's layout equal to the synthesis of the RTL with the change, and CI's
+  equivalence proof of the routed netlist against the RTL passes.
 
-Still open in release 2.0: the supply current margin (`check_em_rails`
-below), a whole sign-off of the chosen layout with its figures recorded, a
-clean `make signoff` of the commit that holds them, the release run, the
-hand-off views and their comparison with release 1.2's abstract, the power
-reports, the kit's whole DRC deck, `make eco-trial` on the new routed
-database, and the integration notes' figures.
+Open, each listed in `signoff/pending`:
+
+- `parasitics_cross_point` (tool): sign-off's extractor splits a routed net
+  where four wire ends of one layer and a via meet at one point, although
+  the router, DRC and LVS find the net whole. Sign-off 1.6d still does so on
+  a copy of the release 1.0 layout with one such point, in three runs, the
+  last on release 1.0 built again for release 2.0. Two copies of a release 2.0
+  layout with a point of a similar form, the drop not listed first, passed
+  its parasitics check, so the failing form was not reproduced there. The
+  flow routes such nets again and stops if one is left, so the sign-off run
+  passes. Whether the extractor splits nets at other points is not known.
+
+Weaknesses found and not mended:
+
+- The supply current margin rests on one draw of the placement. The worst
+  rails of release 2.0 lie between the datapath's west trunk pair and its
+  first fine straps, 3.9 points under the 85% aim. The layouts before the top strap
+  pairs read 108.6% there, and a later draw can crowd registers beside a
+  trunk again. The figures rest on one grid solver, the one sign-off runs,
+  whose per-cell links make the rails stiffer than the metal.
+- Fast hold moves by about 0.02 ns between draws; release 2.0's +0.072 ns
+  is 4 ps over release 1.2's. Power moves by up to 4 mW between draws, and
+  252.0 mW is 2 mW under the 254 mW cap.
+- Two mutants survive the mutant check, which still passes: a table copy's
+  read enable and the configuration table read enable held high change
+  only an SRAM output register that is loaded again before any use, so no
+  test at the ports can see them ("Mutants and coverage" in the
+  verification chapter).
+- A fix that uses spare cells near the farthest standard cells (392 um
+  from a group) adds up to about 0.65 ns to a path, which only paths with
+  that much slack can take; release 2.0's worst setup slack is +0.736 ns.
+- At the fast corner's currents (-40 C) the worst Metal1 rail read 90.2% of
+  the derated limit in release 1.0; release 2.0's fast-corner currents were
+  not judged. The limit is derated for 125 C, so the typical corner is the
+  one judged.
+- The SRAM power and the drop near the macro columns rest on the macros'
+  Liberty energies and LEF abstracts, and are estimates.
+- The whole sign-off leaves out the kit's extra DRC rules, as a release of
+  this size does (`[decks] extra_rules = false`); `make drc-deck` runs them.
 
 Closed in release 1.2:
 
@@ -307,82 +372,36 @@ Closed in release 1.1:
 
 Rules of the kit's deck that the block cannot meet without its chip, each
 listed in `signoff/chip_fill_rules` with its reason, from `make drc-deck` on
-the release 1.1 build:
+the release 2.0 build of 9973671:
 
 | rule | markers | requirement | reason |
 |---|---|---|---|
 | M2.j, M3.j, M4.j, M5.j | 1 each | global density of Metal2 to Metal5 at least 35% | metal fill, which the chip adds over the whole die |
 | M2Fil.h | 16 | Metal2 and its fill over 25% of every 800 x 800 um window | chip-level metal fill |
-| M3Fil.h | 8 | the same for Metal3 | chip-level metal fill |
-| M4Fil.h | 7 | the same for Metal4 | chip-level metal fill |
-| M5Fil.h | 21 | the same for Metal5 | chip-level metal fill |
+| M3Fil.h | 7 | the same for Metal3 | chip-level metal fill |
+| M4Fil.h | 5 | the same for Metal4 | chip-level metal fill |
+| M5Fil.h | 22 | the same for Metal5 | chip-level metal fill |
 | TM2.c | 1 | global TopMetal2 density at least 25% | the block draws nothing on TopMetal2, which is the chip's |
 
 Metal1, TopMetal1, Activ and GatPoly pass their density rules without fill.
 
-Open, each listed in `signoff/pending`:
-
-- `drc`, `routing`: r5 has one Metal5 spacing error between a VSS strap
-  and the `clk_core` trunk, which the next layout must not have.
-
-- `check_em_rails` (own check): on release 2.0's best layout so far (r5)
-  the worst judged Metal1 rail carries 108.6% of the derated limit at 1.25
-  times peak current, over the limit itself as well as the release's 85%
-  target; release 1.2 reads 94.7% with the same judgement. The peak moves
-  with each draw of the placement to wherever dense, busy registers sit
-  beside a trunk (section "Release 2.0 so far").
-
-- `parasitics_cross_point` (tool): sign-off's extractor splits a routed net
-  where four wire ends of one layer and a via meet at one point, although
-  the router, DRC and LVS find the net whole. Sign-off 1.6d still does so on
-  a copy of the release 1.0 layout with one such point, in two runs, the
-  second just before release 1.1 was cut again. Two copies of a release 2.0
-  layout with a point of a similar form, the drop not listed first, passed
-  its parasitics check, so the failing form was not reproduced there. The flow routes
-  such nets again and stops if one is left, so the sign-off run passes.
-  Whether the extractor splits nets at other points is not known.
-
-Weaknesses found and not mended:
+Weaknesses of release 1.2's metal change, which release 2.0's RTL keeps
+in function:
 
 - No test can catch a swap of which wins when a line error meets the
   write that starts a run, since the two cannot meet from the ports; an
   RTL assertion checks in every run that they never meet. The counts'
   saturation is not reached in any run, so a flag that stopped being set
   at saturation would not be caught.
-- The change needs new masks for Metal1 to Metal4 and Via1 to Via3,
+- Release 1.2 needed new masks for Metal1 to Metal4 and Via1 to Via3,
   because the router routed the old nets that gained a pin again, some on
-  Metal4; only Via4 and above are held.
-
-- Two mutants survive the mutant check, which still passes: a table copy's
-  read enable and the configuration table read enable held high change
-  only an SRAM output register that is loaded again before any use, so no
-  test at the ports can see them ("Mutants and coverage" in the
-  verification chapter).
-- A fix that uses spare cells near the farthest standard cells (392 um
-  from a group) adds up to about 0.65 ns to a path, more than the block's
-  worst setup slack of +0.394 ns, so such a fix needs a path with that much
-  slack. The worst path, a register-file table word to two table SRAMs'
-  data inputs, has a size-1 inverter driving 213 fF, which the repair
-  left. Slack by control unit was not measured.
-- The SRAM strap's current and its fix rest on one grid solver, the one
-  sign-off runs, which the own analysis also uses, so no independent model
-  has checked them. The tap patch changed only TopMetal1, yet the clock
-  tree stage's repair took another course (2,208 more placed cells, setup
-  0.10 ns lower), and the cause was not traced.
-- At the fast corner's currents (-40 C) the worst Metal1 rail read 90.2% of
-  the derated limit in release 1.0. The limit is derated for 125 C, so the
-  typical corner is the one judged.
-- The SRAM power and the drop near the macro columns rest on the macros'
-  Liberty energies and LEF abstracts, and are estimates.
-- The whole sign-off leaves out the kit's extra DRC rules, as a release of
-  this size does (`[decks] extra_rules = false`); `make drc-deck` runs them.
+  Metal4; only Via4 and above were held.
 
 ## Hand-off views
 
 `make views` builds the hand-off views from the routed database that
-sign-off judged (`VIEWS_RESULTS`, default release 1.2's
-`build/eco/line_error/flow/results`, with the DEF and GDS of
-`build/eco/line_error/layout`) into `build/eco/line_error/views`: the GDS, a LEF abstract
+sign-off judged (`VIEWS_RESULTS`, default `build/flow/results`, with the
+DEF and GDS of `build/layout`) into `build/views`: the GDS, a LEF abstract
 with the twenty TopMetal1 supply taps as its only supply pins and Metal1
 to TopMetal1 obstructed, the routed netlist with and without supply pins,
 SPEF and Liberty at the slow (1.08 V, 125 C), typical and fast (1.32 V,
@@ -394,7 +413,11 @@ derates. `make views-check` reads each view back: the abstract against the
 GDS, the netlists' cell counts against the DEF, the SPEF and SDC in sta,
 and each Liberty's port arcs against the block timed with sign-off's
 parasitics, within 20 ps. `make views-cases` shows each check failing on
-a view with one fault. The run record "Hand-off views" gives the figures
+a view with one fault. `make views-compare` (part of `views-check`)
+compares the abstract with release 1.2's, `views/reference/tarnow_pse_1_2.lef`:
+the size, every signal pin with its shapes and order, the twenty taps and
+the obstructions. The run records "Hand-off views" and, for release 2.0,
+"Release 2.0" give the figures
 and what is not checked, and the integration notes say what the chip must
 do with them.
 
@@ -419,7 +442,8 @@ the whole sign-off (`signoff/tarnow_pse.toml`) and the project's own checks
 then build the hand-off views and the power reports from the same build.
 `make drc-deck` runs the kit's whole DRC deck on the layout (about an
 hour), `make eco-trial` the metal-only trial on copies of the routed
-database, and `make spare-map` writes the spare-cell map and its picture.
+database, `make spare-map` writes the spare-cell map and its picture, and
+`make cell-kinds` counts the placed cells by the step that made them.
 `make picture` draws the layout picture. `build/` is the build folder, and
 results never go into the repository. A saved layout can be judged with
 `signoff run signoff/tarnow_pse.toml -D build=FOLDER`, where FOLDER holds
