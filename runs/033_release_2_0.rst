@@ -222,8 +222,8 @@ Whole DRC deck
 --------------
 
 ``make drc-deck`` ran the kit's whole deck, main, extra and density rules,
-on the same build's GDS after the release run, in 51 minutes with the
-views and power reports done. A first start on main's build of the same
+on the same build's GDS after the release run, in 51 minutes, beside a CI
+run and a parasitics check on other builds. A first start on main's build of the same
 layout, beside the clean sign-off, was stopped at low memory and gave no
 verdict.
 
