@@ -385,8 +385,10 @@ inside. The chip must take the following from these notes and the SDC:
   case analysis on the test inputs and, in ``shift``, by the 40 ns clocks.
   The port budgets are the same in every mode, and the chip times scan
   shift and BIST at the ports from the SDC of those modes.
-- The early clock of the SRAM macros, which lead the flops by 1.0 to
-  1.1 ns at the slow corner. The block's own timing includes it, and the
+- The early clock of the SRAM macros. In release 2.0 their clock pins
+  see the edge at 0.78 to 0.88 ns at the slow corner, 1.17 to 1.28 ns
+  ahead of the flops' mean of 2.06 ns (sign-off's slow-corner timing of
+  the clean build of 9973671). The block's own timing includes it, and the
   chip needs nothing for it.
 - The rule that no SRAM access may fall in the cycle before or after a
   change of ``A_BIST_EN``. The BIST controller keeps it, and no arc shows
