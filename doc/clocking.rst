@@ -126,7 +126,10 @@ non-default rule ``clock_trunk``: twice the minimum width and twice the
 minimum spacing on every layer. The tree builder gives its own rule to the upper levels of the
 register tree. The router narrows a wire of the rule to the minimum width
 where it enters a pin, so the routed repair ends by writing those segments
-of the trunk again on the rule. Room for them is kept at both ends: the
+of the trunk again on the rule, after measuring each one against the other
+nets' shapes on its layer; where the rule's end extension would come within
+the layer's spacing of another net, the segment keeps the router's end
+extension and is widened at its sides only. Room for them is kept at both ends: the
 ``clk_core`` pin is 1.2 um wide and 4 um long on Metal4, centred where the
 router lays a wire of the rule, with no Metal5 within 3 um of it, and the
 four first-tier buffers have two free sites on each side. The constraints are read again once the tree is built, so
@@ -159,6 +162,12 @@ The lead at the slow corner ends up to 0.14 ns past the 1.0 ns that the
 plan allows, because the register tree of this layout is 0.3 ns later than
 that of an earlier one with the same branch, whose lead was 0.77 to
 0.87 ns. No SRAM input needs a hold cell at either corner.
+
+In release 2.0 (sign-off's slow-corner timing of the clean build of
+9973671) the flops see the edge at 1.956, 2.058 and 2.208 ns (minimum,
+mean, maximum) and the SRAMs at 0.777 to 0.884 ns, a lead of 1.174 to
+1.281 ns, 0.28 ns past the plan's 1.0 ns. Sign-off's setup and hold checks
+at every SRAM pin pass with it; the fast corner was not tabulated.
 
 Clock gating
 ------------
