@@ -302,9 +302,9 @@ Weaknesses found and not mended:
 - Fast hold moves by about 0.02 ns between draws; release 2.0's +0.072 ns
   is 4 ps over release 1.2's. Power moves by up to 4 mW between draws, and
   252.0 mW is 2 mW under the 254 mW cap.
-- The SRAMs' clock leads the flops' mean by 1.17 to 1.28 ns at the slow
-  corner, past the 1.0 ns that the plan allows (clocking chapter). Sign-off's
-  setup and hold checks at every SRAM pin pass with it.
+- The SRAMs see the clock edge 1.17 to 1.28 ns ahead of the flops' mean at
+  the slow corner, past the 1.0 ns that the plan allows (clocking chapter).
+  Sign-off's setup and hold checks at every SRAM pin pass with it.
 - Two mutants survive the mutant check, which still passes: a table copy's
   read enable and the configuration table read enable held high change
   only an SRAM output register that is loaded again before any use, so no
