@@ -254,7 +254,9 @@ Closed in release 2.0:
 
 - The build is release 2.0's, from the RTL, with the locked testbench and
   model (`signoff lock` passes), and the whole sign-off of a clean clone
-  passes with the figures recorded in `runs/signoff.csv`.
+  passes with the figures recorded in `runs/signoff.csv`. `make ci` on a
+  clean clone of 05673a8 passed all 8 steps in 11 minutes; the later
+  commits change documents only.
 - Setup at least +0.660 ns in `func` and `mbist` (+0.736 ns), fast hold
   at least release 1.2's +0.068 ns (+0.072 ns) and power at most 254 mW
   (252.0 mW).
