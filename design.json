@@ -11,6 +11,7 @@
     "rtl/pse_fit.sv",
     "rtl/pse_refit_select.sv",
     "rtl/pse_normalize.sv",
+    "rtl/pse_read_skip.sv",
     "rtl/pse_pixel_pipe.sv",
     "rtl/pse_divide_step.sv",
     "rtl/pse_gradient.sv",

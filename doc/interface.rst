@@ -463,6 +463,12 @@ handshake edge of the transfer in question.
      - never meet, because AXI4-Lite reaches the tables only while the
        engine is stopped and drained
      - ``config_stream``
+   * - a table read back, then RUN set
+     - the read-back leaves its row at the pins of the copy read, and the
+       write that sets RUN makes copy 0 read again for the first pixel, so
+       the stream is that of an engine that reads every table for every
+       pixel
+     - ``config_stream``, ``mbist``
    * - table write through one window
      - all three copies take the same row and word at the same edge
      - ``tables``

@@ -333,9 +333,9 @@ follows one cycle later.
    * - 1
      - bank data registered at the macro pins
    * - 2
-     - sample register, light order restored
+     - sample register, light order restored, read decision of copy 0
    * - 3
-     - first mask, captured by table copy 0 as its address
+     - first mask, captured by table copy 0 as its address when it is read
    * - 4
      - coefficients registered at the pins of copy 0
    * - 5 to 7
@@ -364,12 +364,24 @@ Configuration
 -------------
 
 A run bit in the control register starts and stops the engine, and a status
-bit shows that it is drained. Every table macro is read on every cycle while
-lines stream, so tables, light vectors, levels, thresholds and the nz floor
-are written, and tables read back, only while the engine is stopped and
-drained and memory BIST is off. Otherwise such a transfer completes with
-SLVERR and changes nothing. A table write goes to the same row and word of
-all three copies, and each copy is read back on its own.
+bit shows that it is drained. The table macros are read while lines stream,
+so tables, light vectors, levels, thresholds and the nz floor are written,
+and tables read back, only while the engine is stopped and drained and
+memory BIST is off. Otherwise such a transfer completes with SLVERR and
+changes nothing. A table write goes to the same row and word of all three
+copies, and each copy is read back on its own.
+
+Copies 1 and 2 are read for every valid pixel. Copy 0 is read for a valid
+pixel only when its first mask differs from the row that the copy read last,
+or when no row has been read since RUN was last set. A pixel that makes no
+read uses the coefficients that the copy's pin-side registers still hold,
+which are that row's. Every read made by a pixel, by the configuration port
+or by memory BIST loads those registers, so the write that sets RUN from 0
+to 1 forgets the last row, as does a core reset. The decision is taken at
+edge 2 from the mask of the sample register's input, since the macro's
+A_MEN needs about 1 ns more setup than its address. Nothing at the ports
+changes: the output stream, latency and throughput are those of a copy
+that is read for every pixel.
 
 After memory BIST the tables and the gradient banks hold march data and
 must be loaded again before RUN is set.

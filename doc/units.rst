@@ -67,7 +67,8 @@ filled), ``line_open``, and the short-line and extra-beat counts.
 banks of that set at E + 4 + 2a, and from their ``q`` restores the light
 order into the sample register (edge 2 for the even pixel, 3 for the odd).
 It gives ``pix_valid``, ``pix_sol`` and ``pix_samples[95:0]`` (light ``i``
-in bits ``[12i+11:12i]``), and ``busy``. The functional ports of the sample
+in bits ``[12i+11:12i]``), the sample register's input
+``pix_samples_next[95:0]``, and ``busy``. The functional ports of the sample
 banks are muxed here: the reader takes the writer's enables and addresses
 and drives the banks.
 
@@ -76,8 +77,8 @@ Pixel pipeline
 
 ``pse_pixel_pipe`` (parameter ``REFITS``, 1 or 2) holds ``pse_fit`` (one
 for each table copy), ``pse_refit_select`` (one for each pass),
-``pse_normalize``, the sample and mask delay lines and the ``na`` output
-register.
+``pse_normalize``, the sample and mask delay lines, the read skip of copy 0
+and the ``na`` output register.
 
 .. list-table::
    :header-rows: 1
@@ -88,9 +89,15 @@ register.
    * - ``pix_valid``, ``pix_sol``, ``pix_samples[95:0]``
      - in
      - pixels from the sample register
+   * - ``pix_samples_next[95:0]``
+     - in
+     - the sample register's input, for copy 0's read decision
    * - ``flush``
      - in
      - clears every valid bit (BIST entry)
+   * - ``run``, ``run_start``
+     - in
+     - RUN, and the write that sets it from 0 to 1
    * - ``shadow_level``, ``sat_level``, ``t_shadow``, ``t_spec``
      - in
      - 12 bits each
@@ -101,7 +108,8 @@ register.
      - out
      - read strobe and row of copy ``k`` (``tab_addr[8k+7:8k]``), driven
        straight from the mask logic so that the macro captures them at
-       edges 3, 10 and 17
+       edges 3, 10 and 17. The strobe of copy 0 is low for a pixel whose
+       row is already at the copy's pins
    * - ``tab_q[719:0]``
      - in
      - the ``q`` of the four wrappers of copy ``k``, wrapper ``m`` in bits
@@ -116,6 +124,14 @@ register.
    * - ``busy``
      - out
      - a valid pixel is in the pipeline
+
+``pse_read_skip`` keeps the row that a copy read last and a valid bit
+beside it. Its ``repeated`` output compares ``next_addr`` with the row held
+once this edge's read (``read``, ``read_addr``) is made, and copy 0
+registers it at edge 2 as the next pixel's decision. ``clear``
+(``run_start``) and the core reset clear the valid bit (``holding``). Two
+assertions check that it is clear after a reset and at the edge after RUN
+rises.
 
 Surface unit
 ------------

@@ -18,6 +18,7 @@ module pse_bank_reader (
   output logic         pix_valid,
   output logic         pix_sol,
   output logic [95:0]  pix_samples,
+  output logic [95:0]  pix_samples_next,
   output logic         busy
 );
 
@@ -130,6 +131,8 @@ module pse_bank_reader (
   always_ff @(posedge sample_clk) begin
     pix_samples <= sample_next;
   end
+
+  assign pix_samples_next = sample_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -8,7 +8,10 @@ module pse_pixel_pipe #(
   input  logic         pix_valid,
   input  logic         pix_sol,
   input  logic [95:0]  pix_samples,
+  input  logic [95:0]  pix_samples_next,
   input  logic         flush,
+  input  logic         run,
+  input  logic         run_start,
 
   input  logic [11:0]  shadow_level,
   input  logic [11:0]  sat_level,
@@ -156,9 +159,47 @@ module pse_pixel_pipe #(
     );
   end
 
+  // Copy 0 makes no read where the row at its pins is the one that the pixel
+  // needs. A_MEN needs about 1 ns more setup than A_ADDR, so the decision is
+  // taken a cycle early from the sample register's input and registered.
+  logic [7:0] mask_ahead;
+  logic       repeat_first;
+  logic       skip_first;
+  logic       holding_first;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      mask_ahead[i] = (shadow_level <= pix_samples_next[12 * i +: 12]) & (pix_samples_next[12 * i +: 12] < sat_level);
+    end
+  end
+
+  pse_read_skip u_skip_first (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (run_start),
+    .read      (tab_ren[0]),
+    .read_addr (mask_first),
+    .next_addr (mask_ahead),
+    .holding   (holding_first),
+    .repeated  (repeat_first)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_first <= 1'b0;
+    end else begin
+      skip_first <= repeat_first;
+    end
+  end
+
+  // the bit that a stop and start must clear, since a read-back loads the pins
+  first_clear_on_run: assert property (
+    @(posedge clk) disable iff (!rst_n) $rose(run) |-> !holding_first
+  );
+
   // table reads, captured by the macro's own input register
   assign tab_addr[7:0] = mask_first;
-  assign tab_ren[0] = pix_valid & ~flush;
+  assign tab_ren[0] = pix_valid & ~flush & ~skip_first;
   assign tab_addr[15:8] = mask_source[1];
   assign tab_ren[1] = valid[9] & ~flush;
 

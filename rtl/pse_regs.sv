@@ -31,6 +31,7 @@ module pse_regs #(
   input  logic [21:0]  fail_map,
 
   output logic         run,
+  output logic         run_start,
   output logic         line_clear,
   output logic [11:0]  shadow_level,
   output logic [11:0]  sat_level,
@@ -88,7 +89,6 @@ module pse_regs #(
   logic        ctrl_write;
   logic        ctrl_blocked;
   logic        late_err;
-  logic        run_start;
   logic        line_error_flag;
   logic [11:0] field_mask;
   logic [11:0] field_next;

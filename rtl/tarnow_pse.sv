@@ -66,6 +66,7 @@ module tarnow_pse #(
   logic          link_up;
 
   logic          run;
+  logic          run_start;
   logic          line_clear;
   logic [11:0]   shadow_level;
   logic [11:0]   sat_level;
@@ -101,6 +102,7 @@ module tarnow_pse #(
   logic          pix_valid;
   logic          pix_sol;
   logic [95:0]   pix_samples;
+  logic [95:0]   pix_samples_next;
   logic          reader_busy;
 
   logic [2:0]    tab_ren;
@@ -232,6 +234,7 @@ module tarnow_pse #(
     .bist_fail(test_mbist_fail),
     .fail_map(fail_map),
     .run(run),
+    .run_start(run_start),
     .line_clear(line_clear),
     .shadow_level(shadow_level),
     .sat_level(sat_level),
@@ -289,6 +292,7 @@ module tarnow_pse #(
     .pix_valid(pix_valid),
     .pix_sol(pix_sol),
     .pix_samples(pix_samples),
+    .pix_samples_next(pix_samples_next),
     .busy(reader_busy)
   );
 
@@ -302,7 +306,10 @@ module tarnow_pse #(
     .pix_valid(pix_valid),
     .pix_sol(pix_sol),
     .pix_samples(pix_samples),
+    .pix_samples_next(pix_samples_next),
     .flush(bist_flush),
+    .run(run),
+    .run_start(run_start),
     .shadow_level(shadow_level),
     .sat_level(sat_level),
     .t_shadow(t_shadow),

@@ -110,3 +110,35 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/line_error_set_value_inverted.patch"
 fails = "bench"
+
+# Faults of copy 0's table read skip. A clear, reset or compare that lets a
+# stale row through fails the bench. A fault that only stops the skip changes
+# no output, so the read count of the workload catches those.
+
+[[fault]]
+patch = "tests/faults/table_skip_clear_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/table_skip_clear_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/table_skip_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/table_skip_reset_value.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/table_skip_compare_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/table_skip_compare_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/table_skip_valid_ignored.patch"
+fails = "bench"
