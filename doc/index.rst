@@ -14,3 +14,4 @@ Tarnow-PSE
    integration
    design_review
    verification
+   release_notes
