@@ -9,8 +9,9 @@ specified in :doc:`interface`.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views from the routed database of the
-block.
+``make views`` writes the hand-off views into ``build/views`` from the
+routed database that sign-off judged (``VIEWS_RESULTS``, by default
+``build/flow/results`` with the DEF and GDS of ``build/layout``).
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +35,23 @@ block.
 
 The clocks, case analysis, port budgets and exceptions of each mode are
 described in :doc:`constraints`.
+
+The LEF abstract has the twenty TopMetal1 supply taps as its only supply
+pins and obstructs Metal1 to TopMetal1. Each Liberty model is written in a
+session with only its own corner. The Liberty models carry no clock
+uncertainty and leave clock-to-output nominal, so the chip applies its own
+uncertainty and derates.
+
+``make views-check`` reads each view back. The abstract is compared with
+the GDS, the netlists' cell counts with the DEF, the SPEF and SDC are read
+in sta, and each Liberty's port arcs must agree within 20 ps with the
+block timed on sign-off's parasitics. ``make views-compare``, part of
+``views-check``, compares the abstract with release 1.2's
+(``views/reference/tarnow_pse_1_2.lef``) in size, every signal pin with
+its shapes and order, the twenty taps and the obstructions. ``make
+views-cases`` shows each check failing on a view with one fault. The run
+records "Hand-off views" and, for release 2.0, "Release 2.0" give the
+figures and what is not checked.
 
 Placement of the two copies
 ---------------------------
