@@ -331,4 +331,5 @@ testbench.
        the release commit had no passing clean run.
      - medium
      - A clean ``make signoff`` of 0757f8d, which holds the record.
-     - SIGNOFF PASS and 9 of 9 own checks (README).
+     - SIGNOFF PASS and 9 of 9 own checks (:doc:`release_notes`, release
+       1.2).
