@@ -50,6 +50,10 @@ include scripts/abstract.mk
 include scripts/exceptions.mk
 include scripts/paths.mk
 
+# reads of table copy 0 at the address of its read before, in the peak window
+TABLE_REPEAT_LIMIT := 0
+include scripts/table_power.mk
+
 # Each stage is keyed on a hash of the content of its inputs and of the
 # commands that build it, so a stage is redone when and only when these change.
 content_key = $(firstword $(shell { cat $(sort $(1)) /dev/null; printf '%s\n' '$(2)'; } | sha256sum | cut -c1-16))
