@@ -512,3 +512,12 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - 46
      - 0
      - 1.98
+   * - :doc:`034_power_baseline`
+     - 9973671, reports at a1bf256
+     - sign-off run's power and slack, accesses counted on the RTL
+     - 0.74
+     - 0.00
+     - 0.072
+     - -
+     - 0
+     - 1.98
