@@ -3,8 +3,40 @@ Release notes
 
 ``tarnow_pse`` has four releases. A release is a commit whose clean clone
 passed ``make signoff``, and its figures are those of that run or of the
-runs named beside them on the same build. The repository builds release
-2.0.
+runs named beside them on the same build. The repository builds the RTL of
+release 2.1, which is in work.
+
+RTL freeze
+----------
+
+The RTL was frozen at 71c8d7a, before release 1.0. Each later change to the
+function's RTL has its reason and commit here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 0788b4c
+     - STATUS[6] LINE_ERROR, a patch built in metal on release 1.1 (release
+       1.2), folded into ``rtl/`` at 2a67160 (release 2.0)
+     - firmware needs to tell whether a run met a bad line
+   * - 03904c2
+     - the table word registered once for each group of table macros, and
+       each light entry's write merged with its own value (release 2.0)
+     - the setup path classes of release 1.2 (run record "Setup path
+       classes of release 1.2")
+   * - 960d6b1
+     - table copy 0 makes no read where the row at its pins is the one that
+       the pixel needs (release 2.1)
+     - the power report of release 2.0 (``make power-reports`` on the clean
+       build of 9973671, power chapter), in which the twelve table macros
+       are the largest single item and every one is read on every valid
+       pixel
+
+None of them changes the function at the ports, and the locked testbench
+passes on each.
 
 Release 2.0
 -----------

@@ -6,14 +6,14 @@ copy's pins, and its power target is judged both on sign-off's figure and
 on the macro power from accesses counted in the peak window. This record
 gives release 2.0's side of both, the power of its sign-off run by unit
 and by kind, and the enable and address slack of each table copy. No
-layout was built. The RTL, bench and model at a1bf256 equal those of
-release 2.0 (9973671), and every figure from a sign-off run is from the
-run of the clean build of 9973671.
+layout was built. The scripts are those of 95bf415, run on a tree whose
+RTL, bench and model equal those of release 2.0 (9973671), and every
+figure from a sign-off run is from the run of the clean build of 9973671.
 
 Accesses in the peak window
 ---------------------------
 
-``make table-reads`` (a1bf256) runs the bench's workload on the RTL that
+``make table-reads`` (95bf415) runs the bench's workload on the RTL that
 ``design.json`` names, takes the window from its ``FIGURE peak_start_ns``
 and ``peak_end_ns`` lines, and runs it again with the pins of the 22
 macros dumped over that window. A read is a rising edge of ``A_CLK`` with
@@ -196,7 +196,7 @@ would save 2.8 mW.
 Power by unit and by kind
 -------------------------
 
-``make power-groups POWER_BASELINE_RUN=DIR`` (a1bf256), with ``DIR`` the
+``make power-groups POWER_BASELINE_RUN=DIR`` (95bf415), with ``DIR`` the
 sign-off output folder of the clean build of 9973671, reads the run's
 ``power/instances.tsv``. That table was written by sign-off's ``power``
 step from its routed database, the typical Liberty views and parasitics,
@@ -438,7 +438,7 @@ drive them.
 Enable and address slack of the table copies
 --------------------------------------------
 
-``make table-slack POWER_BASELINE_RUN=DIR`` (a1bf256) takes the worst setup
+``make table-slack POWER_BASELINE_RUN=DIR`` (95bf415) takes the worst setup
 slack at each copy's ``A_MEN``, ``A_REN`` and ``A_ADDR`` pins from the
 ``slack max setup`` lines of sign-off's ``timing/func/slow_1p08V_125C``
 facts. For the bound it runs its own timing session in OpenROAD on the
@@ -504,7 +504,7 @@ Check of copy 0's reads
 
 ``make check-table-reads`` fails when a macro of copy 0 reads the address
 of its read before more often than ``TABLE_REPEAT_LIMIT`` in the Makefile
-(0). Release 2.0 reads every pixel, and the check fails on it (a1bf256):
+(0). Release 2.0 reads every pixel, and the check fails on it (95bf415):
 
 .. code-block:: text
 
@@ -515,7 +515,7 @@ of its read before more often than ``TABLE_REPEAT_LIMIT`` in the Makefile
 Commands
 --------
 
-All at a1bf256, with ``DIR`` the sign-off output folder, ``NETLIST`` the
+All at 95bf415, with ``DIR`` the sign-off output folder, ``NETLIST`` the
 routed netlist and ``LAYOUT`` the layout folder of the clean build of
 9973671:
 
@@ -547,8 +547,8 @@ compare, the valid bit and the fan-out to four macros. It was taken in
 
 The failure cases of ``table-reads`` (a failed run, an edited window, an
 unparsed dump line, a missing pin, a dump without edges) were tried by
-hand at a1bf256 on edited copies of the outputs, and each failed. They are
+hand at 95bf415 on edited copies of the outputs, and each failed. They are
 not kept as cases. ``power-groups`` was seen to fail once in the same
 way, on a copy of the instance table without one table macro. The check
-of copy 0 has not yet passed, because the release 2.1 RTL does not exist
-yet. The power chapter was not changed.
+of copy 0 is run on release 2.1's RTL in that release's run record. The
+power chapter was not changed by this run.
