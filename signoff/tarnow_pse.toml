@@ -113,7 +113,7 @@ fails = "bench"
 
 # Faults of copy 0's table read skip. A clear, reset or compare that lets a
 # stale row through fails the bench. A fault that only stops the skip changes
-# no output, so the read count of the workload catches those.
+# no output, so the read count of the workload catches those two.
 
 [[fault]]
 patch = "tests/faults/table_skip_clear_stuck_0.patch"
@@ -142,3 +142,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/table_skip_valid_ignored.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/table_skip_clear_stuck_1.patch"
+command = "make check-table-reads"
+says = "FAIL: table copy 0"
+
+[[fault]]
+patch = "tests/faults/table_skip_compare_stuck_0.patch"
+command = "make check-table-reads"
+says = "FAIL: table copy 0"
