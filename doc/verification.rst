@@ -211,6 +211,12 @@ The project's own checks
        ``output_used.def`` (a spare output on a new net), the same with a
        list that leaves out the flop it drives
        (``flop_not_listed.used``)
+   * - ``check-table-reads``
+     - table copy 0 never reads the address of its read before in the
+       peak window of the workload run, RTL (``make table-reads`` counts
+       every macro's accesses)
+     - release 2.0's RTL (4,500 of 5,120 reads repeat), and the planted
+       faults ``table_skip_clear_stuck_1`` and ``table_skip_compare_stuck_0``
    * - ``make drc-deck``
      - the kit's whole DRC deck passes but the density rules listed in
        ``signoff/chip_fill_rules``

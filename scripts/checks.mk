@@ -47,7 +47,7 @@ TRUNK_WIDTH_FACTOR := 2
 checks_step = timeout $(CHECKS_TIMEOUT) $(2) > $(1) 2>&1 || echo "FAIL: ended with status $$?" >> $(1)
 
 CHECKS := check-xprop check-scan check-bist-netlist check-latency-netlist check-axi-resets check-em check-trunk \
-  check-spares check-unloaded
+  check-spares check-unloaded check-table-reads
 
 .PHONY: checks checks-netlist checks-cases $(CHECKS)
 
