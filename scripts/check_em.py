@@ -63,6 +63,10 @@ def touching(first, second):
             and first[1] <= second[3] + TOLERANCE and second[1] <= first[3] + TOLERANCE)
 
 
+def segment_box(x0, y0, x1, y1):
+    return (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+
+
 def probes(rect):
     return ((rect[0], rect[1]), (rect[2], rect[3]), (rect[0], rect[3]), (rect[2], rect[1]),
             ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2))
@@ -211,6 +215,7 @@ def read_shapes(path):
     vias = Shapes()
     pins = Shapes()
     plain = collections.defaultdict(list)
+    macros = []
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
@@ -227,9 +232,27 @@ def read_shapes(path):
                 plain[(net, layer)].append((kind, rect, owner))
             elif kind.startswith("via"):
                 vias.add((net, layer), rect + (int(kind[3:]),))
+            elif kind == "macro":
+                macros.append((rect, owner[0] if owner else ""))
             else:
                 raise ValueError(f"{path}:{number}: unknown shape kind {kind}")
-    return wires, vias, pins, plain
+    return wires, vias, pins, plain, macros
+
+
+def macro_columns(macros, halo):
+    """Macros whose x spans overlap form a column, and its region is their outline grown by the halo."""
+    columns = []
+    for rect, name in sorted(macros):
+        if columns and rect[0] < columns[-1]["box"][2] - TOLERANCE:
+            box = columns[-1]["box"]
+            columns[-1]["box"] = (min(box[0], rect[0]), min(box[1], rect[1]), max(box[2], rect[2]), max(box[3], rect[3]))
+            columns[-1]["names"].append(name)
+        else:
+            columns.append({"box": rect, "names": [name]})
+    for column in columns:
+        box = column["box"]
+        column["region"] = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+    return columns
 
 
 def main():
@@ -239,6 +262,8 @@ def main():
     parser.add_argument("--scale", type=float, required=True, help="factor on the currents")
     parser.add_argument("--share", type=float, required=True, help="share of the LEF density allowed")
     parser.add_argument("--worst", type=int, default=0, help="number of worst wires and of worst vias listed for each net")
+    parser.add_argument("--columns", type=float, help="also give the worst over each macro column grown by this many um")
+    parser.add_argument("--aim", type=float, default=1.0, help="share of the limit aimed at over the macro columns")
     parser.add_argument("currents", nargs="+", help="NET.current.csv files")
     arguments = parser.parse_args()
 
@@ -257,7 +282,7 @@ def main():
         item(False, f"no grid currents at {path}")
     try:
         layers = read_lef(arguments.lef)
-        wires, vias, pins, plain = read_shapes(arguments.shapes)
+        wires, vias, pins, plain, macros = read_shapes(arguments.shapes)
     except (OSError, ValueError) as error:
         item(False, f"inputs not read: {error}")
         print(f"{passed} passed, {failed} failed")
@@ -272,6 +297,16 @@ def main():
         limits[layer["name"]] = arguments.share * layer["density"]
         unit = "mA/um" if layer["type"] == "ROUTING" else "mA a cut"
         print(f"limit {layer['name']}: {arguments.share:g} x {layer['density']:g} = {limits[layer['name']]:.3g} {unit}")
+    columns = []
+    if arguments.columns is not None:
+        columns = macro_columns(macros, arguments.columns)
+        item(bool(columns), f"{len(macros)} macros in {len(columns)} columns of {arguments.shapes}")
+        for column in columns:
+            x0, y0, x1, y1 = column["box"]
+            column["label"] = f"x {x0:g} to {x1:g}, y {y0:g} to {y1:g} um"
+            print(f"column of {len(column['names'])} macros ({', '.join(column['names'][:2])}"
+                  f"{', ...' if len(column['names']) > 2 else ''}) at {column['label']}, judged {arguments.columns:g} um around")
+
     between = {}
     for lower, cut, upper in zip(layers, layers[1:], layers[2:]):
         if lower["type"] == "ROUTING" and cut["type"] == "CUT" and upper["type"] == "ROUTING":
@@ -293,8 +328,15 @@ def main():
         kinds = collections.Counter()
         away = []
         across_worst = (0.0, "", "")
+        column_worst = [{} for _ in columns]
 
-        def record(name, key, ratio, where):
+        def in_columns(name, ratio, where, box):
+            for number, column in enumerate(columns):
+                if touching(box, column["region"]) and ratio > column_worst[number].get(name, (0.0, ""))[0]:
+                    column_worst[number][name] = (ratio, where)
+
+        def record(name, key, ratio, where, box):
+            in_columns(name, ratio, where, box)
             # each wire shape or rail is listed once, at its worst segment
             if ratio > wire_worst.get((name, key), (0.0, ""))[0]:
                 wire_worst[(name, key)] = (ratio, where)
@@ -382,7 +424,8 @@ def main():
                         if width > 0.0 and finger > 0.0:
                             kinds["across"] += 1
                             record(layer0, ("across", shape[:4]), milliamps / (limits[layer0] * width),
-                                   f"{milliamps:.3f} mA in {width:g} um across a rail at ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
+                                   f"{milliamps:.3f} mA in {width:g} um across a rail at ({x0:g}, {y0:g})-({x1:g}, {y1:g})",
+                                   segment_box(x0, y0, x1, y1))
                             ratio = milliamps / (limits[layer0] * finger)
                             if ratio > across_worst[0]:
                                 across_worst = (ratio, f"{milliamps:.3f} mA in {finger:g} um at ({x0:g}, {y0:g})-({x1:g}, {y1:g})",
@@ -392,7 +435,8 @@ def main():
                     width, shape = narrowest((wires,))
                     if width > 0.0:
                         record(layer0, shape, milliamps / (limits[layer0] * width),
-                               f"{milliamps:.3f} mA in {width:g} um at ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
+                               f"{milliamps:.3f} mA in {width:g} um at ({x0:g}, {y0:g})-({x1:g}, {y1:g})",
+                               segment_box(x0, y0, x1, y1))
                         continue
 
                     # A row in a cell's own supply pin away from every rail
@@ -446,13 +490,14 @@ def main():
                 kinds["along"] += 1
                 record(layer, ("rail", rail), summed / (limits[layer] * width),
                        f"{summed:.3f} mA in {width:g} um along ({x0:g}, {y0:g})-({x1:g}, {y1:g}), "
-                       f"summed over {low:g} to {high:g}")
+                       f"summed over {low:g} to {high:g}", segment_box(x0, y0, x1, y1))
 
         # a via's resistors are summed and shared over its cuts
         for (cut, rect), milliamps in via_current.items():
             per_cut = milliamps / rect[4]
             ratio = per_cut / limits[cut]
             where = f"{per_cut:.3f} mA a cut over {rect[4]} cuts at ({(rect[0] + rect[2]) / 2:g}, {(rect[1] + rect[3]) / 2:g})"
+            in_columns(cut, ratio, where, rect[:4])
             if ratio > worst.get(cut, (0.0, ""))[0]:
                 worst[cut] = (ratio, where)
             if ratio > 1.0:
@@ -483,6 +528,18 @@ def main():
                  + (f", {len(over[name])} over" if over[name] else ""))
             for ratio, where in sorted(over[name], reverse=True)[:3]:
                 print(f"  over: {100 * ratio:.1f}%, {where}")
+
+        for column, found in zip(columns, column_worst):
+            if not found:
+                item(False, f"{net}: no judged wire or via over the column at {column['label']}")
+                continue
+            name = max(found, key=lambda layer: found[layer][0])
+            ratio, where = found[name]
+            note = f", above the aim of {100 * arguments.aim:g}%" if ratio > arguments.aim else ""
+            item(ratio <= 1.0, f"{net} over the column at {column['label']}: worst {100 * ratio:.1f}% of the limit "
+                 f"({100 * ratio / arguments.scale:.1f}% at the currents solved), {name}, {where}{note}")
+            for layer in [layer["name"] for layer in layers if layer["name"] in found]:
+                print(f"  {layer:<10} {100 * found[layer][0]:5.1f}%  {found[layer][1]}")
 
         if arguments.worst:
             vias_listed = [(milliamps / rect[4] / limits[cut], cut,

@@ -42,6 +42,13 @@ EM_WORST := 10
 TRUNK_PORT := clk_core
 TRUNK_WIDTH_FACTOR := 2
 
+# Given EM_COLUMNS, the worst wire and via over each macro column is also
+# reported, judged up to EM_COLUMNS um around the macros. 140 um takes in the
+# trunk pair beside the west and east columns, whose far edge lies 133 um from them.
+EM_COLUMNS ?=
+EM_COLUMN_HALO := 140
+EM_COLUMN_AIM := 0.85
+
 # A step writes its log, and one that fails or runs out of time adds a FAIL
 # line, so the summary never counts it as passed.
 checks_step = timeout $(CHECKS_TIMEOUT) $(2) > $(1) 2>&1 || echo "FAIL: ended with status $$?" >> $(1)
@@ -134,6 +141,7 @@ check-em:
 	fi
 	python3 scripts/check_em.py --lef $(CHECKS_TECH_LEF) --shapes $(CHECKS_DIR)/supply-shapes.tsv \
 	  --scale $(EM_CURRENT_SCALE) --share $(EM_DENSITY_SHARE) --worst $(EM_WORST) \
+	  $(if $(EM_COLUMNS),--columns $(EM_COLUMNS) --aim $(EM_COLUMN_AIM)) \
 	  $(foreach net,$(EM_NETS),$(EM_CURRENTS)/$(net).current.csv)
 
 # width of the clock trunk in the routed DEF

@@ -147,6 +147,8 @@ def main():
     parser.add_argument("--limit", type=float, required=True, help="largest drop allowed, percent of the supply")
     parser.add_argument("--scale", type=float, required=True, help="factor on the solved drops")
     parser.add_argument("--picture", help="PNG written with the drop of both rails")
+    parser.add_argument("--drawn", type=float, help="power in watts drawn, where the solver's total differs")
+    parser.add_argument("--solver-total", type=float, help="power in watts that the solver's total must read")
     parser.add_argument("rails", nargs="+", help="NET=VOLTAGES.csv,SOURCES.vsrc")
     arguments = parser.parse_args()
 
@@ -186,8 +188,17 @@ def main():
             continue
         solver_drop = arguments.scale * float(solver["Worstcase IR drop"].split()[0])
         drop = max(worst[0], solver_drop)
-        print(f"{net}: {solver['Total power']} drawn, drops times {arguments.scale:g}, "
+        drawn = solver["Total power"] if arguments.drawn is None else f"{arguments.drawn:.4g} W"
+        print(f"{net}: {drawn} drawn, drops times {arguments.scale:g}, "
               f"{len(taps[net])} taps, {len(points)} terminals")
+        if arguments.solver_total is not None:
+            # the solver prints three digits, so half a unit of the last one is allowed
+            mantissa, exponent = solver["Total power"].split()[0].split("e")
+            digits = len(mantissa.split(".")[1]) if "." in mantissa else 0
+            tolerance = 0.5 * 10 ** (int(exponent) - digits) * 1.001
+            total = float(solver["Total power"].split()[0])
+            item(abs(total - arguments.solver_total) <= tolerance,
+                 f"{net}: the solver's total {total:g} W, {arguments.solver_total:.4g} W expected")
         print(f"{net}: worst terminal {1000 * worst[0]:.2f} mV at ({worst[4]:.1f}, {worst[5]:.1f}) um on {worst[3]}, "
               f"{worst[1]} {worst[2]}; solver's worst node {1000 * solver_drop:.2f} mV; mean {1000 * average:.2f} mV")
         percent = 100 * drop / arguments.supply

@@ -131,7 +131,7 @@ power-map: $(POWER_IR_DIR)/ir.rpt
 power-em: $(POWER_IR_DIR)/ir.rpt
 	mkdir -p $(POWER_DIR)/em
 	$(MAKE) --no-print-directory check-em EM_CURRENTS=$(POWER_IR_DIR) CHECKS_DIR=$(POWER_DIR)/em \
-	  CHECKS_DEF=$(POWER_DEF) EM_CURRENT_SCALE=$(POWER_SCALE) 2>&1 | tee $(POWER_DIR)/em/em.rpt
+	  CHECKS_DEF=$(POWER_DEF) EM_CURRENT_SCALE=$(POWER_SCALE) EM_COLUMNS=$(EM_COLUMN_HALO) 2>&1 | tee $(POWER_DIR)/em/em.rpt
 
 # the activity, pin mapping and drop checks on their own cases, each of which must fail
 power-cases:

@@ -1,5 +1,5 @@
-# supply shapes in microns: wires, block pins, cell and macro supply pins, and each
-# via as its cut count and the box around its cuts
+# supply shapes in microns: wires, block pins, cell and macro supply pins, each
+# via as its cut count and the box around its cuts, and the macro outlines
 if {[info exists ::env(CHECKS_DB)]} {
   read_db $::env(CHECKS_DB)
 } else {
@@ -105,6 +105,14 @@ foreach net [$block getNets] {
         }
       }
     }
+  }
+}
+
+# macro outlines, for the current density over the macro columns
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    shape macro - - [$box xMin] [$box yMin] [$box xMax] [$box yMax] [list [$inst getName] [[$inst getMaster] getName]]
   }
 }
 close $out

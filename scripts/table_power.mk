@@ -70,3 +70,49 @@ table-slack:
 	python3 scripts/table_slack.py --sta $(POWER_BASELINE_RUN)/timing/func/$(TABLE_SLACK_CORNER)/sta.tsv \
 	  --session $(POWER_BASELINE_DIR)/table_pins.tsv --margin $(TABLE_SLACK_MARGIN) \
 	  --report $(POWER_BASELINE_DIR)/table_slack.rpt
+
+# The grid analysis again with each macro at its power from the counted
+# accesses (power-ir-counted), or with every table macro read on every valid
+# pixel (power-ir-every-read). The counts use the typical Liberty, so the grid
+# is solved at the typical corner.
+POWER_COUNTS ?= $(TABLE_READS_DIR)/counts.tsv
+POWER_COUNTED := counted every-read
+POWER_COUNT_COLUMN_counted := counted_w
+POWER_COUNT_COLUMN_every-read := all_reads_w
+POWER_WORKLOAD_IR_LIMIT := 1.2
+
+.PHONY: $(addprefix power-ir-,$(POWER_COUNTED))
+
+$(TABLE_READS_DIR)/counts.tsv: $(TABLE_READS_DIR)/table_reads.rpt
+
+$(addprefix power-ir-,$(POWER_COUNTED)): power-ir-%: $(POWER_DIR)/ir-%/ir.rpt
+	mkdir -p $(POWER_DIR)/ir-$*/em
+	$(MAKE) --no-print-directory check-em EM_CURRENTS=$(POWER_DIR)/ir-$* CHECKS_DIR=$(POWER_DIR)/ir-$*/em \
+	  CHECKS_DEF=$(POWER_DEF) EM_CURRENT_SCALE=$(POWER_SCALE) EM_COLUMNS=$(EM_COLUMN_HALO) 2>&1 | tee $(POWER_DIR)/ir-$*/em/em.rpt
+
+$(foreach name,$(POWER_COUNTED),$(POWER_DIR)/ir-$(name)/ir.rpt): $(POWER_DIR)/ir-%/ir.rpt: $(POWER_COUNTS) $(POWER_SAIF) \
+  $(POWER_DEF) $(call power_spef,typ) scripts/power_grid.tcl scripts/ir_report.py
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call POWER_OPENROAD,typ,POWER_DEF=$(POWER_DEF) POWER_IR_DIR=$(@D) POWER_SUPPLY=$(POWER_SUPPLY_typ) \
+	  POWER_TAPS=$(POWER_TAPS) POWER_MACRO_COUNTS=$(POWER_COUNTS) POWER_MACRO_COLUMN=$(POWER_COUNT_COLUMN_$*)) \
+	  scripts/power_grid.tcl > $(@D)/grid.log 2>&1 || { tail -20 $(@D)/grid.log; exit 1; }
+	for net in VDD VSS; do
+	  if [ -s $(@D)/$$net.errors ]; then
+	    echo "FAIL: the grid analysis of $$net reported errors in $(@D)/$$net.errors"
+	    exit 1
+	  fi
+	done
+	grep "^macros: \|^power drawn \|^solver's total: " $(@D)/grid.log
+	drawn=$$(sed -n "s/^power drawn with the macros at their counted power: \([^ ]*\) W, .*/\1/p" $(@D)/grid.log)
+	total=$$(sed -n "s/^solver's total: \([^ ]*\) W$$/\1/p" $(@D)/grid.log)
+	status=0
+	python3 scripts/ir_report.py --def $(POWER_DEF) --log $(@D)/grid.log --supply $(POWER_SUPPLY_typ) \
+	  --limit $(POWER_WORKLOAD_IR_LIMIT) --scale 1 --drawn $$drawn --solver-total $$total \
+	  $(foreach net,VDD VSS,$(net)=$(@D)/$(net).voltage.csv,$(@D)/$(net).vsrc) > $@.new || status=1
+	python3 scripts/ir_report.py --def $(POWER_DEF) --log $(@D)/grid.log --supply $(POWER_SUPPLY_typ) \
+	  --limit $(POWER_IR_LIMIT) --scale $(POWER_SCALE) --drawn $$drawn --solver-total $$total --picture $(@D)/drop_map.png \
+	  $(foreach net,VDD VSS,$(net)=$(@D)/$(net).voltage.csv,$(@D)/$(net).vsrc) >> $@.new || status=1
+	cat $@.new
+	[ $$status -eq 0 ]
+	mv $@.new $@
