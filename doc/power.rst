@@ -74,8 +74,9 @@ typical corner, from the SRAM Liberty energies and the planned access rates
 (12 table reads, 4 sample-bank writes, 2 sample-bank reads and 1.5
 gradient-bank accesses a cycle), so the taps over the macro columns were
 expected to carry the most current. The measured figures below replace that
-estimate. The macros draw 86 mW, and the worst drop lies in the datapath
-between the columns.
+estimate. The timer gives the macros 86 mW and their counted accesses
+120 mW ("Macro power from counted accesses"), and at either power the worst
+drop lies in the datapath between the columns.
 
 Activity
 --------
@@ -501,6 +502,218 @@ of 0ae6725 the fast corner's currents had read 103.4% on four VSS rail
 segments beside the trunk at x = 2076.24 um (run record "Peak workload
 power, drop and current density").
 
+Macro power from counted accesses
+---------------------------------
+
+The timer charges the clock pin of an SRAM macro by the ``when`` states of
+``A_MEN``, ``A_WEN`` and ``A_REN`` in the macro's Liberty, and it takes the
+probability of each state as the product of the three pins' own
+probabilities, as if they were independent. In this design ``A_MEN`` and
+the read or write strobe of a macro come from one signal, so a table macro
+that reads on a share p of the clock edges is charged for p squared. The
+SRAM rows above are low for that reason, and so is sign-off's power figure,
+which comes from the same timer.
+
+The counted macro power is taken from the accesses instead. ``make
+table-reads`` runs the workload on the RTL, dumps the pins of the 22 macros
+over the peak window and counts each macro's clock edges by the state of its
+strobes. Every edge is charged the typical Liberty's energy for its state,
+and leakage is added. A read costs 49.634 pJ in a 256x64 macro and 68.897
+pJ in a 512x64 macro, and a write of a 512x64 macro costs 80.016 pJ. The
+count covers the clock pins and leakage only, so the energy of the address,
+data and mask pins is left as the timer gives it.
+
+For release 2.0 the counts come from ``make table-reads`` at 8834efe on the
+RTL of 9973671. The timer's figures are those of sign-off's power step on
+the clean build of 9973671, by group as in the run record "Power baseline
+of release 2.0".
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 2.0, counted (mW)
+     - release 2.0, timer (mW)
+   * - 12 table macros
+     - 62.68
+     - 52.01
+   * - 8 sample banks
+     - 48.19
+     - 29.40
+   * - 2 gradient banks
+     - 9.29
+     - 5.12
+   * - all 22 macros
+     - 120.16
+     - 86.53
+
+The table macros read on 82.55% of the clock edges of the window. The timer
+charges them 12 x 49.634 pJ x 127.5 MHz x 0.8255^2 = 51.8 mW, where the
+counted rate gives 62.68 mW. A sample bank of set A writes on 49.5% of the
+edges, and the product of its strobe rates (0.743 x 0.495 x (1 - 0.248))
+charges a write on only 27.7% of them. The same product over the counted
+strobe rates of all 22 macros gives 83.83 mW, about 2.7 mW under the
+timer's figure, which also holds the other pins and their switching.
+
+With the clock pins and leakage of the macros taken from the counts and the
+rest of sign-off's figure kept, release 2.0 draws about 288.3 mW on the
+peak workload at the typical corner (252.01 - 83.83 + 120.16 mW), against
+sign-off's own 252.0 mW. Taking the timer's whole macro figure of 86.53 mW
+off instead would also remove the other pins' energy and give 285.6 mW.
+
+Grid at the counted power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-ir-counted`` solves the grid as ``power-ir`` does, with every
+macro raised from the timer's figure in the same session to its counted
+power. The solver adds a power given for an instance to the timer's own, so
+each macro is given the difference. The solver's printed total, however,
+reads as if the given figure had replaced the timer's, and the target
+checks that total against the figure it expects. In a session run by hand
+on release 2.0's inputs, giving every macro its own timer figure once more
+raised the VDD drop from 6.51 to 6.88 mV, while the printed total stayed at
+2.49e-01 W.
+
+``make power-ir-every-read`` charges each table macro a read on every valid
+pixel instead, which is the power of a scene whose masks change on every
+pixel, and the grid must carry that too. Release 2.0 reads every table
+macro on every valid pixel, so both targets gave its grid the same
+currents, byte for byte.
+
+On release 2.0 both targets ran at 8834efe, on the routed DEF, typical
+parasitics and peak activity of the clean build of 9973671, with the counts
+above. The grid then draws 283.1 mW, the session's own 249.26 mW less its
+86.34 mW of macros plus the counted 120.16 mW. It leaves out the macros'
+other pins (about 2.5 mW), so it stands about 1% below the block figure
+above. The column at the timer's power is ``power-ir`` of the same build,
+from "Static IR drop" above.
+
+.. list-table:: Release 2.0, worst static drop
+   :header-rows: 1
+
+   * - rail and power
+     - timer's power
+     - counted
+     - every read made
+     - limit
+   * - VDD, workload's power
+     - 6.51 mV, 0.54%
+     - 6.69 mV, 0.56%
+     - 6.69 mV, 0.56%
+     - 1.2%
+   * - VDD, 1.25 times
+     - 8.14 mV, 0.68%
+     - 8.37 mV, 0.70%
+     - 8.37 mV, 0.70%
+     - 1.5%
+   * - VSS, workload's power
+     - 6.46 mV, 0.54%
+     - 6.67 mV, 0.56%
+     - 6.67 mV, 0.56%
+     - 1.2%
+   * - VSS, 1.25 times
+     - 8.07 mV, 0.67%
+     - 8.34 mV, 0.70%
+     - 8.34 mV, 0.70%
+     - 1.5%
+
+The worst points stay at the same cells in the datapath
+(``rebuffer14556`` on VDD, ``samples_q[91]`` of the fourth delay stage on
+VSS).
+
+The current density is judged by ``check-em`` at 1.25 times peak, as above.
+It also reports the worst wire and via over each macro column. A column is
+the outline of the macros whose x spans overlap in the DEF, and every wire
+and via within 140 um of it is counted in, which takes in the trunk pair
+beside the west and east columns. On release 2.0 the west column holds
+sample set A and table copies 0 and 2 (x = 9.6 to 794.1 um), the east
+column set B and copies 1 and 2 (x = 2129.1 to 2913.6 um), and the two
+gradient banks form a third (x = 1069.4 to 1853.8 um, y = 111.3 to 574.0
+um). The figures at the timer's power are ``check-em`` at 8834efe on the
+currents of ``power-ir`` of the same build.
+
+.. list-table:: Release 2.0, worst wire or via over each macro column at 1.25 times peak
+   :header-rows: 1
+
+   * - column
+     - rail
+     - timer's power
+     - counted, and every read made
+   * - west
+     - VDD
+     - 73.7%, Metal1 rail at (877.6, 1708.6)
+     - 69.9%, Metal1 rail at (873.8, 1708.6)
+   * - west
+     - VSS
+     - 69.1%, Metal1 rail at (896.2, 1719.9)
+     - 68.5%, Metal5 strap at (343.1, 1927.5)
+   * - gradient banks
+     - VDD
+     - 57.2%, Metal5 strap at (1399.9, 43.1)
+     - 61.9%, the same strap
+   * - gradient banks
+     - VSS
+     - 64.4%, Metal1 rail at (1970.5, 18.9)
+     - 68.6%, the same rail
+   * - east
+     - VDD
+     - 71.2%, Metal1 rail at (1992.0, 1769.0)
+     - 71.0%, the same rail
+   * - east
+     - VSS
+     - 65.5%, Metal1 rail at (2034.4, 19.1)
+     - 69.0%, the same rail
+
+At the counted power the worst wire or via over the macro columns is at
+71.0% of the derated limit (56.8% at the workload's power), under the 85%
+aimed at. The worst judged figure of the whole grid falls from 81.9% to
+78.9%. The layers that feed the macros carry the added current:
+
+.. list-table:: Release 2.0, worst over the macro columns by class at 1.25 times peak
+   :header-rows: 1
+
+   * - class
+     - VDD, timer's power
+     - VDD, counted
+     - VSS, timer's power
+     - VSS, counted
+   * - Metal1 rails
+     - 73.7%
+     - 71.0%
+     - 69.1%
+     - 69.0%
+   * - Via1 to Via4
+     - 23.7%
+     - 25.0%
+     - 25.6%
+     - 27.1%
+   * - Metal4
+     - 38.5%
+     - 46.0%
+     - 30.6%
+     - 36.5%
+   * - Metal5
+     - 57.2%
+     - 61.9%
+     - 57.5%
+     - 68.5%
+   * - TopVia1
+     - 11.8%
+     - 12.8%
+     - 11.8%
+     - 12.7%
+   * - TopMetal1
+     - 11.4%
+     - 13.7%
+     - 9.6%
+     - 10.4%
+
+The Metal1 rails beside the second trunk pair from the west, the worst of
+the grid at the timer's power, carry slightly less at the counted power
+(VDD 81.6% to 78.9%, VSS 81.9% to 76.8%). The grid is linear, so the
+macros' added current flows against the datapath's own current in those
+rails. The paths of that current were not traced.
+
 Reports
 -------
 
@@ -546,8 +759,45 @@ the same reports on the layout of 0ae6725.
      - one of ``tests/cases/workload_pt_held.log``,
        ``tests/cases/saif_missing_net`` and ``tests/cases/ir_over_limit``
        passes
+   * - ``power-ir-counted``, ``power-ir-every-read``
+     - ``ir-counted`` and ``ir-every-read``, each with ``ir.rpt``,
+       ``macro_power.tsv``, ``em/em.rpt``, ``drop_map.png`` and the
+       solver's files
+     - the counts file is missing, lacks a macro of the layout or holds one
+       that the layout lacks, a counted or timer figure is not positive,
+       the solver's total differs from the expected one, a rail's drop
+       exceeds 1.2% at the workload's power or 1.5% at 1.25 times, or
+       ``check-em`` fails
 
-``POWER_IR_CORNER=fast`` runs the grid analysis at the fast corner.
+``POWER_IR_CORNER=fast`` runs the grid analysis at the fast corner. The
+counted targets always run at the typical corner, whose Liberty the counts
+use. ``POWER_COUNTS`` names the counts file of a ``make table-reads`` run,
+and by default that target is run first on the checkout's RTL.
+
+Release 2.0's figures in "Macro power from counted accesses" were made at
+8834efe as below, with ``REL`` the build folder of the clean build of
+9973671. The RTL, model, bench and ``design.json`` of 9973671 were first
+written into ``build/rel20_rtl`` by ``git archive 9973671 rtl model tb
+tests/sg13g2_slgcp_1.v design.json``, and the file paths in that
+``design.json`` were made absolute. The option ``-o`` keeps make from
+running the activity simulation again, which it would do because the
+checkout's scripts are newer than the saved activity.
+
+.. code-block:: text
+
+   make table-reads DESIGN_JSON=build/rel20_rtl/design.json TABLE_READS_DIR=build/table_reads-rel20
+   make power-ir-counted POWER_DIR=build/power-rel20 POWER_DEF=REL/layout/final.def \
+     POWER_NETLIST=REL/flow/results/6_final.v POWER_SPEF_DIR=REL/signoff/tarnow_pse/parasitics \
+     POWER_SAIF=REL/power/activity/peak.saif POWER_COUNTS=build/table_reads-rel20/counts.tsv \
+     -o REL/power/activity/peak.saif
+   make power-ir-every-read (the same variables)
+   make check-em EM_CURRENTS=REL/power/ir CHECKS_DIR=build/power-rel20/em-timer \
+     CHECKS_DEF=REL/layout/final.def EM_COLUMNS=140
+
+The failures of ``power-ir-counted`` were tried by hand at 8834efe on the
+same inputs, with a counts file that does not exist, one without the row of
+``u_gbank1`` and one with that macro's counted power at 0. Each failed, and
+they are not kept as cases.
 
 Not covered
 -----------
@@ -557,3 +807,13 @@ workload's power, stays the signed-off one. The SRAM arrays' currents are
 not modelled inside the macros. The grid analysis runs at the typical
 corner by default, and the fast corner is run by hand. Dynamic drop is not
 analysed.
+
+Releases 1.0 to 2.0 take the SRAM macros' power from the timer alone, which
+charges an access at the product of the probabilities of ``A_MEN`` and its
+strobe. Their sign-off power, the SRAM rows of "Power by corner" and the
+grid figures of "Static IR drop" and "Electromigration" therefore
+understate the macros (release 2.0: 86.5 mW from the timer against 120.2 mW
+counted, typical corner). Release 2.0's grid at the counted power is given
+in "Macro power from counted accesses". The counted power rests on the
+typical Liberty and covers the macros' clock pins and leakage, and no other
+corner was counted.
