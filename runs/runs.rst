@@ -513,7 +513,7 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - 0
      - 1.98
    * - :doc:`034_power_baseline`
-     - 9973671, reports at a1bf256
+     - 9973671, reports at 95bf415
      - sign-off run's power and slack, accesses counted on the RTL
      - 0.74
      - 0.00
