@@ -10,7 +10,9 @@ and T6 are the functional change of release 1.2 and its implementation in
 metal. Rows R12 to R16 are faults found in the plan of release 2.0, a
 base-layer respin of release 1.2 for more setup and supply current margin,
 and rows U1 to U6 are the items of that plan; R17 and R18 were found on
-release 2.0's layouts. Each
+release 2.0's layouts. Rows R19 to R22 are faults found in the plan of
+release 2.1, which lowers the peak workload's power with a table read skip,
+and rows V1 to V6 are the items of that plan. Each
 row below is a fault shown with a worked case, the change made, and the test
 or run that covers it. A test named ``test=NAME`` is a run of the top-level
 testbench.
@@ -333,3 +335,84 @@ testbench.
      - A clean ``make signoff`` of 0757f8d, which holds the record.
      - SIGNOFF PASS and 9 of 9 own checks (:doc:`release_notes`, release
        1.2).
+   * - R19
+     - The locked testbench restarts with a stale row at the pins only in
+       ``config_stream``, after a read-back through the shared port, and
+       there only copy 0 would use it; a lost clear or a compare that
+       ignores the valid bit in copies 1 or 2 would pass.
+     - medium
+     - The kept row, its valid bit and the compare are one module,
+       ``pse_read_skip``; the valid bit is cleared by the write that sets
+       RUN and by the core reset, with assertions on both. Copies 1 and 2
+       keep reading every pixel (R21), so the module has one instance.
+     - Sign-off's ``faults``: seven planted faults of the clears, the reset
+       and the compare fail the locked bench, and two that only stop the
+       skip fail ``check-table-reads``; mutants 30 of 30 and 19 of 20 (run
+       record "Release 2.1 layouts", r1).
+   * - R20
+     - Power recovery at the routed repair's margin of 0.4 ns would leave
+       recovered paths near +0.6 ns at sign-off, and placement parasitics
+       read paths into the macros over 1 ns too kindly.
+     - medium
+     - Recovery only on the routed, extracted database, with the macro
+       pins' fan-in held and a margin of 0.5 ns in the flow's reading.
+     - Run e1: the router recovers only while the worst path lies above
+       the margin, so nothing changed; the step was taken out (run record
+       "Release 2.1 layouts").
+   * - R21
+     - Copy 0's enable needs about 1.05 ns more setup than its address, so
+       a compare behind the address would miss the margin.
+     - medium
+     - Copy 0's decision is taken at edge 2 from the mask of the sample
+       register's input and registered; the enable slack of each copy was
+       taken from release 2.0 first, and copies 1 and 2, whose bound is
+       +0.020 and -0.207 ns, keep reading.
+     - ``make table-slack`` (run record "Power baseline of release 2.0");
+       sign-off setup on r1: +0.710 ns, worst at copy 0's ``A_REN``.
+   * - R22
+     - The timer charges a macro read at the square of the read rate, so
+       a power target judged on it alone would be met partly by the
+       estimate.
+     - medium
+     - The power chapter gives the macro power from the accesses counted in
+       the peak window beside the timer's; the counted reduction is judged
+       against 12 mW.
+     - ``make table-reads``: 288.3 mW counted for release 2.0 and 268.2 mW
+       for r1 (:doc:`power`).
+   * - V1
+     - The baseline must be counted before any change.
+     - medium
+     - Accesses, repeats, power by unit and kind and the enable slack of
+       release 2.0.
+     - Run record "Power baseline of release 2.0": repeats 87.9%, 10.1%
+       and 3.5%.
+   * - V2
+     - The skip must not change the function at the ports.
+     - high
+     - See R19 and R21.
+     - The locked bench on RTL and, in r1's whole sign-off, on the
+       synthesized and routed netlists; ``equiv`` and ``rtl``.
+   * - V3
+     - Each implementation change is measured on its own.
+     - medium
+     - Routed power recovery (e1), a clock tree of smaller buffers (e2),
+       launch buffers on rows of their own (r2), cells moved off hot rails
+       (e3).
+     - Run record "Release 2.1 layouts": none is kept yet.
+   * - V4
+     - The targets of release 2.1 on one layout.
+     - high
+     - Open: power, setup, hold, cells and area are met on r1, r2 and e3,
+       but no layout meets both the supply current and the drop target.
+     - Run record "Release 2.1 layouts".
+   * - V5
+     - The chip must see the same block as release 2.0.
+     - high
+     - Outline, pins, taps, grid and trunk unchanged in the flow.
+     - Open: ``views-compare``, ``check-spares`` and ``eco-trial`` have
+       not run on a release 2.1 layout.
+   * - V6
+     - The README had become the history of every release.
+     - low
+     - A short README and a release notes chapter.
+     - :doc:`release_notes`.

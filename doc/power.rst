@@ -561,6 +561,38 @@ peak workload at the typical corner (252.01 - 83.83 + 120.16 mW), against
 sign-off's own 252.0 mW. Taking the timer's whole macro figure of 86.53 mW
 off instead would also remove the other pins' energy and give 285.6 mW.
 
+Release 2.1 is in work. On its first layout, r1 (run record "Release 2.1
+layouts"), sign-off's power step reads 233.23 mW with 69.53 mW of macros,
+and ``make table-reads`` on the RTL of 960d6b1 counts copy 0's macros at
+620 reads each in the window. The same steps then give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW)
+     - release 2.0
+     - release 2.1, r1
+   * - sign-off's timer
+     - 252.01
+     - 233.23
+   * - counted table macros, the other macros as counted
+     - 62.68
+     - 44.32
+   * - product of the counted strobe rates, all 22 macros
+     - 83.83
+     - 66.82
+   * - block with the counted macro power
+     - 288.3
+     - 268.2
+   * - block with every table read made
+     - 288.3
+     - 286.6
+
+The counted figure of r1 is 20.1 mW under release 2.0's on the same count.
+With every table read made, r1 draws 1.7 mW less than release 2.0, the
+difference of the rest of the block. The grid figures below are release
+2.0's; they were not run on a release 2.1 layout.
+
 Grid at the counted power
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

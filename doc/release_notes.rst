@@ -38,6 +38,27 @@ function's RTL has its reason and commit here.
 None of them changes the function at the ports, and the locked testbench
 passes on each.
 
+Release 2.1, in work
+--------------------
+
+Release 2.1 lowers the peak workload's power with a table read skip at
+release 2.0's outline, pins, taps, supply grid, clock trunk and margins. It
+is not cut: its layouts meet the power, timing and size targets but none
+yet meets both the supply current and the static drop target (run record
+"Release 2.1 layouts").
+
+- Baseline: accesses, counted macro power, power by unit and kind and the
+  table copies' enable slack of release 2.0 (run record "Power baseline of
+  release 2.0"). The timer's macro power is low by about 36 mW in releases
+  1.0 to 2.0 (:doc:`power`).
+- RTL: table copy 0 skips a read whose row is already at its pins (960d6b1);
+  copies 1 and 2 keep reading every pixel, since their enables cannot hold
+  the setup margin. Nine planted faults of the skip, two assertions and
+  ``check-table-reads`` (:doc:`verification`).
+- Implementation changes tried: routed power recovery, a clock tree of
+  smaller buffers, launch buffers on rows of their own, and cells moved off
+  hot rails after routing. None is kept.
+
 Release 2.0
 -----------
 

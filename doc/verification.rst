@@ -305,15 +305,50 @@ the register block checks in every run that they never meet. The counts'
 saturation is not reached in any run, because 65,535 extra beats would add
 over a second to every gate-level run.
 
+Table read skip
+---------------
+
+Copy 0's read skip (``pse_read_skip``) changes no output, so the locked
+bench can see a broken skip only where a stale row would reach the fit.
+That happens in ``config_stream``, where a read-back through the shared
+port leaves another row at the pins before RUN is set, and in restarts
+after BIST. Two assertions guard the valid bit: it is clear at the first
+edge after the core reset (``holding_reset``) and at the edge after RUN
+rises (``first_clear_on_run``). Nine planted faults in ``tests/faults``
+are ``[[fault]]`` entries of the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - clear held at 0, clear inverted
+     - ``first_clear_on_run`` in ``lines``, ``config_stream``,
+       ``first_lines``, ``mbist`` and ``restart`` (held at 0), and in
+       ``restart`` (inverted)
+   * - reset lost, reset value 1
+     - ``holding_reset``, in ``resets`` and ``first_lines`` (lost) and in
+       every run (value 1)
+   * - compare inverted, compare held at 1
+     - wrong normals in nine runs
+   * - compare that ignores the valid bit
+     - wrong normals in ``config_stream``, ``first_lines`` and ``mbist``
+   * - clear held at 1, compare held at 0
+     - ``check-table-reads`` (copy 0 then reads all 5,120 pixels, 4,500 of
+       them repeats); the bench passes, since only power changes
+
+The whole sign-off of release 2.1's first layout caught all nine. Copies 1
+and 2 read every pixel, so no skip logic of theirs exists to test.
+
 Not covered
 -----------
 
 The clock trunk check reads the routed DEF. It passes because a step after
 routing writes the router's tapers again on the trunk rule, and the DRC of
 that wire rests on sign-off's DRC run. The current-density check reads its currents from the
-sign-off run's grid solution, and the rows that the solver places in the
-standard cells' own supply pins are counted and reported but not judged
-against a wire limit. The equivalence proof leaves glitches on clocks and
+sign-off run's grid solution and judges a Metal1 rail and the cell
+supply pins on it as one conductor; rows that cross a rail within the
+width of a cell's finger are reported, not judged. The equivalence proof leaves glitches on clocks and
 resets and the clock-domain crossings to sign-off. No run exercises a
 refit count of 1 in the testbench, since that count is not built. A core
 reset during BIST, which ends BIST without the idle cycles, is not

@@ -521,3 +521,39 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - -
      - 0
      - 1.98
+   * - :doc:`035_release_2_1`
+     - 960d6b1 (r1)
+     - whole sign-off, ``record`` failed
+     - 0.71
+     - 0.00
+     - 0.084
+     - 66
+     - 0
+     - 1.95
+   * - :doc:`035_release_2_1`
+     - 960d6b1, tree of two buffer sizes (e2)
+     - sign-off slack
+     - 0.53
+     - 0.00
+     - 0.073
+     - -
+     - 0
+     - 2.02
+   * - :doc:`035_release_2_1`
+     - 960d6b1, launch buffers on own rows (r2)
+     - sign-off slack and drop
+     - 0.72
+     - 0.00
+     - 0.081
+     - 115
+     - 0
+     - 1.95
+   * - :doc:`035_release_2_1`
+     - 960d6b1, three cells moved after routing (e3)
+     - sign-off slack and drop
+     - 0.71
+     - 0.00
+     - 0.084
+     - 66
+     - 0
+     - 1.95

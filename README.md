@@ -70,6 +70,19 @@ in the third column on the same build.
 
 The block is one level, so no flat timing across a hierarchy applies.
 
+## Release 2.1, in work
+
+The repository builds release 2.1's RTL, which is not released. Table
+copy 0 reads only when a pixel's row differs from the one at its pins
+(960d6b1), so its reads in the peak window fall from 5,120 to 620 a macro.
+Its first layout (r1, run record "Release 2.1 layouts") gives 233.2 mW in
+sign-off (target 240), 268.2 mW with counted macro accesses (release 2.0:
+288.3), setup +0.710 ns, hold +0.084 ns and 150,255 cells on 1.955 mm2,
+and its whole sign-off passed but for `record`.
+No layout yet meets both the supply current target (85%) and release
+2.0's drop (0.541%): r1 reads 101.8% and 0.540%, and the changes tried
+trade one for the other.
+
 ## Open
 
 The clean build of release 2.0 passes the whole sign-off and the own
@@ -82,7 +95,9 @@ checks. One fault of the sign-off tool stands in `signoff/pending`:
 Weaknesses found and not mended:
 
 - The supply current margin rests on one placement draw and one grid
-  solver. Earlier draws read 108.6% beside a trunk.
+  solver: other draws read 108.6% (release 2.0) and 101.8% (release 2.1).
+- Sign-off's timer charges a macro access at the product of two strobes
+  that are one signal, so its power is low by about 36 mW (power chapter).
 - Fast hold moves by about 0.02 ns between draws and power by up to 4 mW,
   while release 2.0 is 4 ps over release 1.2's hold and 2 mW under the
   power cap.
@@ -94,8 +109,8 @@ Weaknesses found and not mended:
   about 0.65 ns to a path.
 - The fast corner's grid currents were not judged in release 2.0.
 - The SRAM power and the drop near the macros are estimates.
-- No test shows which wins when a line error meets the write that starts a
-  run, or a flag lost at the error counts' saturation.
+- No test shows a line error meeting the write that starts a run, or a
+  flag lost at the error counts' saturation.
 - The whole sign-off leaves out the kit's extra DRC rules, which `make
   drc-deck` runs.
 
@@ -120,6 +135,7 @@ into the repository.
 | `make eco-trial` | the metal-only trial on copies of the routed database |
 | `make spare-map`, `make cell-kinds`, `make picture` | the spare map, the placed cells by step, the layout picture |
 | `make path-classes`, `make exception-endpoints` | setup endpoints by unit, endpoints under each timing exception |
+| `make table-reads`, `make power-groups`, `make power-ir-counted` | macro accesses and counted power, power by unit and kind, the grid at the counted power |
 
 A saved layout can be judged with `signoff run signoff/tarnow_pse.toml -D
 build=FOLDER`, where FOLDER holds its `synth/` and `layout/` folders.
@@ -129,19 +145,6 @@ command. The project also needs OpenROAD-flow-scripts in `$FLOW_HOME` with
 the IHP SG13G2 platform, the PDK in `$PDK_ROOT`, OpenROAD for the layout
 picture, and the synthesis, layout, simulation and equivalence tools
 described in [tools/README.rst](tools/README.rst).
-
-| folder | contents |
-|---|---|
-| `rtl/` | the RTL, one module a file |
-| `model/`, `tb/` | the reference model and the testbench |
-| `constraints/` | SDC by mode, and the implementation SDC |
-| `flow/` | flow configuration and layout scripts |
-| `scripts/` | the own checks, the hand-off views, the power reports and the pictures |
-| `tests/` | harnesses and failing cases of the own checks, and the planted faults of the LINE_ERROR logic |
-| `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification and reference manual (reStructuredText) |
-| `runs/` | the run table, the records of runs, and the sign-off record |
-| `tools/` | the tool include, synthesis script, hooks and tool notes |
 
 ## Closed
 
@@ -159,5 +162,4 @@ Release 2.0 closes the following, each with its run in the release notes:
   (`eco_equiv` left the pending list)
 
 The figures in this file are those of the clean build of 9973671 and are
-recorded in `runs/signoff.csv`. The commits after 9973671 change
-documents, run records and a report target of the Makefile only.
+recorded in `runs/signoff.csv`, but for those of release 2.1 above.
