@@ -81,7 +81,7 @@ PLACE_INPUTS := $(addprefix $(FLOW_FOLDER),spare_cells.tcl spare_plan.tcl scan_s
 CTS_INPUTS := $(addprefix $(FLOW_FOLDER),clock_tree.mk macro_clock_detach.tcl macro_clock.tcl clock_tree.tcl \
   unloaded_cells.tcl)
 GRT_INPUTS := $(addprefix $(FLOW_FOLDER),routing.mk global_route.tcl channel_mouths.tcl)
-ROUTE_INPUTS := $(addprefix $(FLOW_FOLDER),detail_route.mk fill.tcl reroute.tcl crossed_wires.tcl trunk_width.tcl) tools/route_repair.tcl
+ROUTE_INPUTS := $(addprefix $(FLOW_FOLDER),detail_route.mk fill.tcl reroute.tcl rail_moves.tcl crossed_wires.tcl trunk_width.tcl) tools/route_repair.tcl
 FLOORPLAN_INPUTS := $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS) $(ECO_INPUTS), \
   $(shell find $(FLOW_FOLDER) -type f 2>/dev/null)) tools/floorplan.tcl
 
