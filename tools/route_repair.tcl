@@ -17,6 +17,7 @@ repair_routed_timing -setup_margin 0.4 -hold_margin 0.07 \
   -repair_args {-few_cells -skip_buffer_removal} \
   -design_args {-slew_margin 15 -cap_margin 15} \
   -route_args $::all_args
+source [file join [file dirname $::env(REROUTE_TCL)] rail_moves.tcl]
 filler_placement $::env(FILL_CELLS)
 check_placement
 source $::env(REROUTE_TCL)
