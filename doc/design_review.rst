@@ -397,14 +397,16 @@ testbench.
      - medium
      - Routed power recovery (e1), a clock tree of smaller buffers (e2),
        launch buffers on rows of their own (r2), cells moved off hot rails
-       (e3).
-     - Run record "Release 2.1 layouts": none is kept yet.
+       before (e3) and after (r3) the routed repair, a lower placement
+       density (e4).
+     - Run record "Release 2.1 layouts": only r3's moves are kept.
    * - V4
      - The targets of release 2.1 on one layout.
      - high
-     - Open: power, setup, hold, cells and area are met on r1, r2 and e3,
-       but no layout meets both the supply current and the drop target.
-     - Run record "Release 2.1 layouts".
+     - r3 meets every target: 233.2 mW, +0.710 ns, +0.084 ns, 150,255
+       cells on 1.955 mm2, 79.7% and 0.540%.
+     - Sign-off's ``slack``, ``electrical``, ``power`` and ``ir`` and
+       ``check-em`` on r3 (run record "Release 2.1 layouts").
    * - V5
      - The chip must see the same block as release 2.0.
      - high

@@ -557,3 +557,21 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - 66
      - 0
      - 1.95
+   * - :doc:`035_release_2_1`
+     - 960d6b1, placement density 0.69 (e4)
+     - sign-off slack
+     - 0.44
+     - 0.00
+     - 0.082
+     - 108
+     - 0
+     - -
+   * - :doc:`035_release_2_1`
+     - 3139baa (r3)
+     - sign-off slack and drop
+     - 0.71
+     - 0.00
+     - 0.084
+     - 66
+     - 0
+     - 1.95

@@ -22,8 +22,8 @@ in `doc/interface.rst`.
 
 <img src="doc/images/layout.png" alt="routed layout" width="480">
 
-The picture is the routed layout of release 2.0 (`make picture`, from the
-routed DEF of 9973671), with the supply grid hidden: sample banks at the top
+The picture is release 2.1's layout r3 (`make picture`, from the routed
+DEF of 3139baa), with the supply grid hidden: sample banks at the top
 of both macro columns, then the table copies, and the two gradient banks in
 the south of the datapath.
 
@@ -75,13 +75,12 @@ The block is one level, so no flat timing across a hierarchy applies.
 The repository builds release 2.1's RTL, which is not released. Table
 copy 0 reads only when a pixel's row differs from the one at its pins
 (960d6b1), so its reads in the peak window fall from 5,120 to 620 a macro.
-Its first layout (r1, run record "Release 2.1 layouts") gives 233.2 mW in
+Its layout r3 (run record "Release 2.1 layouts": the first layout, with ten
+cells moved off two hot supply rails after routing) gives 233.2 mW in
 sign-off (target 240), 268.2 mW with counted macro accesses (release 2.0:
-288.3), setup +0.710 ns, hold +0.084 ns and 150,255 cells on 1.955 mm2,
-and its whole sign-off passed but for `record`.
-No layout yet meets both the supply current target (85%) and release
-2.0's drop (0.541%): r1 reads 101.8% and 0.540%, and the changes tried
-trade one for the other.
+288.3), setup +0.710 ns, hold +0.084 ns, 150,255 cells on 1.955 mm2, a
+supply current of 79.7% and a drop of 0.540%, and meets every target. The
+release chain on it is recorded in the release notes as it runs.
 
 ## Open
 
