@@ -216,9 +216,9 @@ Endpoints under each exception
 
 Each exception of a mode starts at the asynchronous inputs and ends at
 the pins that their paths reach. The table below gives these endpoints for
-release 2.0, from ``make exception-endpoints`` on the output of the whole
-sign-off run of release 2.0's layout, whose figures ``runs/signoff.csv``
-holds from 9973671 on. It reads the effective SDC of each mode at the
+release 2.1, from ``make exception-endpoints`` on the output of the whole
+sign-off run of its layout r3 (3139baa), whose figures ``runs/signoff.csv``
+holds from 8242c8f on. It reads the effective SDC of each mode at the
 slow corner, with the routed layout, parasitics and SRAM views of that
 run. The false paths are left out while the paths are counted and the
 maximum delays are kept, because only the maximum delay times a path from
@@ -241,19 +241,20 @@ both.
      - ``rst_core_n``
      - 3
      - ``RESET_B`` of ``u_core_reset.stage1`` and ``u_core_reset.stage2``,
-       ``A1`` of the bypass gate ``_130487_``
+       ``A1`` of the bypass gate ``_130847_``
    * - ``func``, ``mbist``
      - 4.0
      - ``rst_axi_n``
-     - 3
+     - 6
      - ``RESET_B`` of ``u_axi_reset.stage1`` and ``u_axi_reset.stage2``,
-       ``A2`` of the bypass gate ``_130465_``
+       ``A2`` of the bypass gate ``_130437_``, ``A`` of the antenna diodes
+       ``ANTENNA_30``, ``ANTENNA_134`` and ``ANTENNA_135``
    * - ``func``, ``mbist``
      - 4.0
      - ``rst_fab_n``
      - 3
      - ``RESET_B`` of ``u_fab_reset.stage1`` and ``u_fab_reset.stage2``,
-       ``A1`` of the bypass gate ``_130474_``
+       ``A1`` of the bypass gate ``_130439_``
    * - ``func``
      - 4.0
      - ``test_mbist_en``
@@ -262,16 +263,17 @@ both.
    * - ``shift``
      - 10.0
      - ``rst_core_n``
-     - 734
-     - 697 ``RESET_B``, 35 ``D`` of flops with a synchronous reset in
+     - 736
+     - 699 ``RESET_B``, 35 ``D`` of flops with a synchronous reset in
        ``u_regs``, ``GATE`` of ``u_regs.u_light_gate`` and
        ``u_regs.u_level_gate``
    * - ``shift``
      - 10.0
      - ``rst_axi_n``
-     - 43
+     - 46
      - 41 ``D`` of flops with a synchronous reset in ``u_axil_slave``,
-       ``RESET_B`` of ``u_axi_reset.stage1`` and ``u_axi_reset.stage2``
+       ``RESET_B`` of ``u_axi_reset.stage1`` and ``u_axi_reset.stage2``,
+       ``A`` of the three antenna diodes
    * - ``shift``
      - 10.0
      - ``rst_fab_n``
@@ -282,23 +284,25 @@ The bypass gates are the AND-OR cells (``sg13g2_a21o`` and
 ``sg13g2_a21oi``) that pass a port reset around its synchronizer when
 ``test_mode`` is high. With ``test_mode`` at 0 the path ends at their
 input, which the timer then reports as an endpoint of the maximum delay
-without a check. In ``mbist`` the BIST request is held at 1, so it starts
-no path and its exception is not in that mode's file.
+without a check. The antenna diodes on the ``rst_axi_n`` net are likewise
+reported as endpoints without a check. In ``mbist`` the BIST request is
+held at 1, so it starts no path and its exception is not in that mode's
+file.
 
-Summed over the two exceptions of each mode, the endpoints come to 20 in
-``func``, 2,134 in ``shift`` and 18 in ``mbist``, 2,172 in all. This is
+Summed over the two exceptions of each mode, the endpoints come to 26 in
+``func``, 2,144 in ``shift`` and 24 in ``mbist``, 2,194 in all. This is
 the figure that sign-off records for what the exceptions cover.
 
-Release 1.2 (the clean clone of aff130f) gave 2,176. The ``shift`` rows
-are the same in count and kind, the STATUS[6] LINE_ERROR flop's reset pin
-among the 697 ``RESET_B`` in both, since release 2.0 synthesizes that flop
-from the RTL where release 1.2 joined the spare flop ``spare_g32_flop0`` to
-the core reset in metal. In ``func`` and ``mbist`` the core reset ends at
-one bypass gate in release 2.0 and at two in release 1.2 (``_152031_`` and
-``_152032_``), so each of its two exceptions in those modes covers one
-endpoint fewer. Gate names differ between the two syntheses. Release 1.2's endpoints were
-taken from the table that this chapter gave at 0757f8d, not from a second
-run of the script.
+Release 2.0 (the whole sign-off of 9973671's layout) gave 2,172. The
+script's comparison with that table lists 34 endpoint rows added and 12
+removed. The two new ``RESET_B`` in ``shift`` are those of the read skip's
+valid bit (``u_pixel_pipe.u_skip_first.holding``) and of its registered
+decision (``u_pixel_pipe.skip_first``), both on the core reset. The
+router's antenna repair put three diodes on the ``rst_axi_n`` net, which
+add three endpoints to each of the six exceptions that start there. The
+bypass gates changed only their names, as the synthesis numbers its gates
+anew. Release 1.2 (the clean clone of aff130f) gave 2,176, for the reasons
+given with release 2.0's table at 8b121bd.
 
 Implementation constraints
 --------------------------
