@@ -244,9 +244,10 @@ which can take setup or hold margin. No extraction with fill was run, and
 the size of this effect is not known.
 
 What the chip has for it is the slack of the whole sign-off run of
-``make signoff`` on a clean clone of 9973671 (release 2.0, run record
-"Release 2.0"), with 5% OCV and the block's clock uncertainty. Release
-1.2's figures are given beside it.
+``make signoff`` on a clean clone of 8242c8f (release 2.1's layout r3, run
+record "Release 2.1 layouts"; release 2.1 is not yet cut), with 5% OCV and
+the block's clock uncertainty. Release 2.0's figures (clean clone of
+9973671) are given beside it.
 
 .. list-table::
    :header-rows: 1
@@ -254,35 +255,36 @@ What the chip has for it is the slack of the whole sign-off run of
    * - check
      - modes
      - corner
-     - worst slack, release 2.0 (ns)
-     - release 1.2 (ns)
+     - worst slack, 8242c8f (ns)
+     - release 2.0 (ns)
    * - setup
      - ``func``, ``mbist``
      - slow
+     - +0.710
      - +0.736
-     - +0.394
    * - setup
      - ``shift``
      - slow
+     - +4.23
      - +4.42
-     - +4.22
    * - hold
      - every mode
      - fast
+     - +0.084
      - +0.072
-     - +0.068
    * - hold
      - every mode
      - typical
+     - +0.142
      - +0.149
-     - +0.131
    * - hold
      - every mode
      - slow
+     - +0.214
      - +0.261
-     - +0.219
 
-The setup margin in ``func`` is 9.4% of the 7.843 ns period. The chip must:
+The setup margin in ``func`` is 9.1% of the 7.843 ns period (9.4% in
+release 2.0). The chip must:
 
 #. Fill Metal2 to Metal5 and TopMetal2 over the block's GDS to the
    densities above, with the kit's fill generator or a generator of its

@@ -43,9 +43,11 @@ Release 2.1, in work
 
 Release 2.1 lowers the peak workload's power with a table read skip at
 release 2.0's outline, pins, taps, supply grid, clock trunk and margins. It
-is not cut: its layouts meet the power, timing and size targets but none
-yet meets both the supply current and the static drop target (run record
-"Release 2.1 layouts").
+is not cut. Its layout r3 meets every target, its whole sign-off passed
+with ``--record`` (8242c8f), and ``make signoff`` on a clean clone of
+8242c8f gave ``SIGNOFF PASS`` (30 passed) and 10 of 10 own checks; the
+release run, views, power reports and whole deck on that build have not
+finished (run record "Release 2.1 layouts").
 
 - Baseline: accesses, counted macro power, power by unit and kind and the
   table copies' enable slack of release 2.0 (run record "Power baseline of
@@ -56,8 +58,10 @@ yet meets both the supply current and the static drop target (run record
   the setup margin. Nine planted faults of the skip, two assertions and
   ``check-table-reads`` (:doc:`verification`).
 - Implementation changes tried: routed power recovery, a clock tree of
-  smaller buffers, launch buffers on rows of their own, and cells moved off
-  hot rails after routing. None is kept.
+  smaller buffers, launch buffers on rows of their own, a lower placement
+  density, and cells moved off hot rails before and after the routed
+  repair. Only the last is kept (544bebd): ten cells leave two Metal1 rails
+  that ran over the current limit on the first layout.
 
 Release 2.0
 -----------

@@ -263,11 +263,32 @@ datapath between the macro columns, far from the taps, where the skip
 changes nothing: the table macros whose power it saves sit in the columns.
 Layouts of the same RTL and flow differ there by about 0.02 points.
 
+Clean build
+-----------
+
+The whole sign-off of r3 passed with ``--record`` (30 passed), and its
+figures went into ``runs/signoff.csv`` at 8242c8f. ``make signoff`` on a
+clean clone of 8242c8f, with no lock folder and an empty ``HOME``, then
+gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS tarnow_pse: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   checks: 10 passed, 0 failed
+
+Its routed DEF is byte for byte the one of the recorded run (sha256
+7fd015c8a640a83b...). Setup is +0.710 ns in ``func`` and ``mbist`` and
++4.23 ns in ``shift``. Hold is +0.084 ns fast, +0.142 ns typical and
++0.214 ns slow. Power is 233.24 mW and the drop 0.540% and 0.526%.
+``check-em`` reads 79.7% (VSS) and 79.5% (VDD), ``check-scan`` traces 16
+chains, and ``check-spares`` finds 53 groups whole and unused.
+``check-table-reads`` passes.
+
 Open
 ----
 
-- The release chain on r3 (whole sign-off with ``--record``, clean ``make
-  signoff``, ``--release``, views, power reports and the whole deck) is
-  recorded in the release notes as it runs.
+- ``--release``, the hand-off views with ``views-compare``, the power
+  reports and the kit's whole deck on the clean build of 8242c8f have not
+  finished.
 - The VDD drop of r3 is 0.00141 points under release 2.0's, which any new
   placement can undo; see "Static drop".

@@ -75,12 +75,13 @@ The block is one level, so no flat timing across a hierarchy applies.
 The repository builds release 2.1's RTL, which is not released. Table
 copy 0 reads only when a pixel's row differs from the one at its pins
 (960d6b1), so its reads in the peak window fall from 5,120 to 620 a macro.
-Its layout r3 (run record "Release 2.1 layouts": the first layout, with ten
-cells moved off two hot supply rails after routing) gives 233.2 mW in
-sign-off (target 240), 268.2 mW with counted macro accesses (release 2.0:
-288.3), setup +0.710 ns, hold +0.084 ns, 150,255 cells on 1.955 mm2, a
-supply current of 79.7% and a drop of 0.540%, and meets every target. The
-release chain on it is recorded in the release notes as it runs.
+Its layout r3 (run record "Release 2.1 layouts") meets every target:
+233.2 mW in sign-off (target 240), 268.2 mW with counted macro accesses
+(release 2.0: 288.3), setup +0.710 ns, hold +0.084 ns, 150,255 cells on
+1.955 mm2, supply current 79.7%, drop 0.540%. `make signoff` on a clean
+clone of 8242c8f gave SIGNOFF PASS (30 passed) and 10 of 10 own checks.
+The release run, views, power reports and whole deck on that build are not
+finished, so release 2.1 is not cut.
 
 ## Open
 
