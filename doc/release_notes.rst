@@ -45,9 +45,9 @@ Release 2.1 lowers the peak workload's power with a table read skip at
 release 2.0's outline, pins, taps, supply grid, clock trunk and margins. It
 is not cut. Its layout r3 meets every target, its whole sign-off passed
 with ``--record`` (8242c8f), and ``make signoff`` on a clean clone of
-8242c8f gave ``SIGNOFF PASS`` (30 passed) and 10 of 10 own checks; the
-release run, views, power reports and whole deck on that build have not
-finished (run record "Release 2.1 layouts").
+8242c8f gave ``SIGNOFF PASS`` (30 passed) and 10 of 10 own checks, as did
+``--release``, ``views-compare`` and ``make power-reports`` on that build;
+the whole deck has not run on it (run record "Release 2.1 layouts").
 
 - Baseline: accesses, counted macro power, power by unit and kind and the
   table copies' enable slack of release 2.0 (run record "Power baseline of

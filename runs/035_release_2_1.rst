@@ -284,11 +284,19 @@ Its routed DEF is byte for byte the one of the recorded run (sha256
 chains, and ``check-spares`` finds 53 groups whole and unused.
 ``check-table-reads`` passes.
 
+On the same build, ``signoff run --release`` gave ``SIGNOFF PASS`` (30
+passed, ``record`` among them). ``make views views-check views-compare``
+passed: the abstract equals release 1.2's in size, 627 signal pins with
+their shapes and order, 20 taps and 6 obstructions, antenna figures read
+and not compared. ``make power-reports`` passed: 189.8, 230.3 and 285.2 mW
+at slow, typical and fast, and 0.675% VDD drop at 1.25 times peak.
+
 Open
 ----
 
-- ``--release``, the hand-off views with ``views-compare``, the power
-  reports and the kit's whole deck on the clean build of 8242c8f have not
-  finished.
+- The kit's whole deck (``make drc-deck``) and the metal-only trial
+  (``make eco-trial``) have not run on the clean build of 8242c8f, and the
+  integration notes do not yet give release 2.1's deck markers, SRAM clock
+  lead and power, nor the power chapter its power-report tables.
 - The VDD drop of r3 is 0.00141 points under release 2.0's, which any new
   placement can undo; see "Static drop".

@@ -80,8 +80,8 @@ Its layout r3 (run record "Release 2.1 layouts") meets every target:
 (release 2.0: 288.3), setup +0.710 ns, hold +0.084 ns, 150,255 cells on
 1.955 mm2, supply current 79.7%, drop 0.540%. `make signoff` on a clean
 clone of 8242c8f gave SIGNOFF PASS (30 passed) and 10 of 10 own checks.
-The release run, views, power reports and whole deck on that build are not
-finished, so release 2.1 is not cut.
+`--release`, the views with `views-compare` and the power reports also
+pass there; the whole deck has not run, so release 2.1 is not cut.
 
 ## Open
 
