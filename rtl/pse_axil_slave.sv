@@ -29,13 +29,17 @@ module pse_axil_slave (
   input  logic        done,
   input  logic        resp_err,
   input  logic [31:0] resp_rdata,
-  input  logic        link_up
+  input  logic        link_up,
+  input  logic        link_ready,
+  output logic        axi_toggle
 );
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
   logic       idle;
+  logic       write_offer;
+  logic       read_offer;
   logic       handshake;
   logic       request_clk;
   logic       wait1;
@@ -44,22 +48,37 @@ module pse_axil_slave (
   logic       write_err;
   logic       read_err;
 
-  assign idle = ~(s_axil_awready | s_axil_arready | req | wait1 | respond | s_axil_bvalid | s_axil_rvalid);
+  assign idle = ~(write_offer | read_offer | req | wait1 | respond | s_axil_bvalid | s_axil_rvalid);
   assign handshake = s_axil_awready | s_axil_arready;
 
   // every register here resets synchronously, so that an AXI reset alone
   // never changes a signal between two core edges
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_axil_awready <= 1'b0;
-      s_axil_arready <= 1'b0;
+      write_offer <= 1'b0;
+      read_offer <= 1'b0;
     end else begin
-      s_axil_awready <= idle & link_up & s_axil_awvalid & s_axil_wvalid;
-      s_axil_arready <= idle & link_up & s_axil_arvalid & ~(s_axil_awvalid & s_axil_wvalid);
+      write_offer <= idle & link_up & s_axil_awvalid & s_axil_wvalid;
+      read_offer <= idle & link_up & s_axil_arvalid & ~(s_axil_awvalid & s_axil_wvalid);
     end
   end
 
+  // An offer made at the edge at which a core reset clears link_up would
+  // otherwise reach a handshake with the core in reset. link_ready falls at
+  // that same edge, and it changes only at core edges that this clock
+  // shares, so a ready seen at one of these edges was offered with the core up.
+  assign s_axil_awready = write_offer & link_ready;
   assign s_axil_wready = s_axil_awready;
+  assign s_axil_arready = read_offer & link_ready;
+
+  // phase of this clock for the core
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_toggle <= 1'b0;
+    end else begin
+      axi_toggle <= ~axi_toggle;
+    end
+  end
 
   // request to the core, held for one cycle of this clock
   always_ff @(posedge clk) begin

@@ -15,6 +15,8 @@ module pse_regs #(
   output logic         resp_err,
   output logic [31:0]  resp_rdata,
   output logic         link_up,
+  output logic         link_ready,
+  input  logic         axi_toggle,
 
   input  logic         writer_busy,
   input  logic         reader_busy,
@@ -61,6 +63,8 @@ module pse_regs #(
   localparam logic [13:0] ADDR_BIST_FAIL_MAP = 14'h0008;
 
   logic        request_last;
+  logic        axi_toggle_seen;
+  logic        axi_edge_next;
   logic        capture;
   logic        stopped;
   logic        drained;
@@ -117,6 +121,22 @@ module pse_regs #(
       link_up <= 1'b0;
     end else begin
       link_up <= 1'b1;
+    end
+  end
+
+  // clk_axi rises with the next core edge when its toggle was seen at the last one
+  always_ff @(posedge clk) begin
+    axi_toggle_seen <= axi_toggle;
+  end
+
+  assign axi_edge_next = (axi_toggle == axi_toggle_seen);
+
+  // link_up as it stands after the last core edge that clk_axi shares. The
+  // slave's readies are gated by it, and the constraints give its paths to
+  // the ready ports two core periods.
+  always_ff @(posedge clk) begin
+    if (axi_edge_next) begin
+      link_ready <= rst_n;
     end
   end
 

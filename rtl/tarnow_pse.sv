@@ -64,6 +64,8 @@ module tarnow_pse #(
   logic          resp_err;
   logic [31:0]   resp_rdata;
   logic          link_up;
+  logic          link_ready;
+  logic          axi_toggle;
 
   logic          run;
   logic          run_start;
@@ -202,7 +204,9 @@ module tarnow_pse #(
     .done(done),
     .resp_err(resp_err),
     .resp_rdata(resp_rdata),
-    .link_up(link_up)
+    .link_up(link_up),
+    .link_ready(link_ready),
+    .axi_toggle(axi_toggle)
   );
 
   pse_regs #(
@@ -220,6 +224,8 @@ module tarnow_pse #(
     .resp_err(resp_err),
     .resp_rdata(resp_rdata),
     .link_up(link_up),
+    .link_ready(link_ready),
+    .axi_toggle(axi_toggle),
     .writer_busy(writer_busy),
     .reader_busy(reader_busy),
     .pipe_busy(pipe_busy),
