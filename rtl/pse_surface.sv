@@ -266,25 +266,18 @@ module pse_surface (
     .busy(delayed_busy)
   );
 
-  // output register
+  // output register, with the sol bit loaded on every edge as a valid bit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ct_valid <= 1'b0;
+      ct_sol <= 1'b0;
     end else begin
       ct_valid <= delayed_valid & ~flush;
+      ct_sol <= delayed_valid & ~flush & delayed_data[25];
     end
   end
 
   pse_clock_gate u_output_gate (.clk(clk), .enable(delayed_valid & ~flush), .test_se(test_se), .gclk(output_clk));
-
-  // the sol bit is reset so that no control output is unknown after reset
-  always_ff @(posedge output_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ct_sol <= 1'b0;
-    end else begin
-      ct_sol <= delayed_data[25];
-    end
-  end
 
   always_ff @(posedge output_clk) begin
     ct_data <= {delayed_data[24], 4'd0, delayed_data[23:13], {3{delayed_data[12]}}, delayed_data[12:0]};
