@@ -73,7 +73,6 @@ module pse_mbist #(
       bist_active <= 1'b0;
       bist_flush <= 1'b0;
       bist_end <= 1'b0;
-      bist_en <= 1'b0;
       test_mbist_done <= 1'b0;
       test_mbist_fail <= 1'b0;
     end else begin
@@ -92,7 +91,6 @@ module pse_mbist #(
         end
         ARM: begin
           state <= SETTLE;
-          bist_en <= 1'b1;
         end
         SETTLE, MARCH: begin
           if (!mbist_en) begin
@@ -123,7 +121,6 @@ module pse_mbist #(
         end
         LEAVE: begin
           state <= DISARM;
-          bist_en <= 1'b0;
         end
         DISARM: begin
           state <= OFF;
@@ -134,6 +131,19 @@ module pse_mbist #(
           state <= OFF;
         end
       endcase
+    end
+  end
+
+  // A core reset clears the BIST port registers at once but A_BIST_EN only
+  // at the next edge, so that no access is made in the cycle before or after
+  // the macros see it change.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_en <= 1'b0;
+    end else if (state == ARM) begin
+      bist_en <= 1'b1;
+    end else if (state == LEAVE) begin
+      bist_en <= 1'b0;
     end
   end
 
