@@ -57,6 +57,17 @@ set_input_delay {*}$axi_outside -min 0.0 $axi_inputs
 set_output_delay {*}$axi_outside -max 7.8 $axi_outputs
 set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 
+# The readies leave as the slave's offer gated by link_ready, a clk_core
+# register that changes only at core edges that clk_axi shares (testbench
+# assertion link_ready_at_axi_edges). At the functional periods its paths to
+# the ready ports therefore start an edge earlier than a core launch would.
+set ready_outputs [get_ports {s_axil_awready s_axil_wready s_axil_arready}]
+set ready_cycles [expr {round([get_property [get_clocks clk_axi] period] / [get_property [get_clocks clk_core] period])}]
+# two core periods from link_ready to the ready ports where clk_axi is half the core clock
+set_multicycle_path -setup -start $ready_cycles -from [get_clocks clk_core] -to $ready_outputs
+# hold stays at the launch edge
+set_multicycle_path -hold -start [expr {$ready_cycles - 1}] -from [get_clocks clk_core] -to $ready_outputs
+
 # pass-through
 set_input_delay {*}$fab_outside -max 4.0 [get_ports {pt_in[*]}]
 set_input_delay {*}$fab_outside -min 0.0 [get_ports {pt_in[*]}]
