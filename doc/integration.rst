@@ -399,8 +399,11 @@ inside. The chip must take the following from these notes and the SDC:
   two.
 - The exceptions. There is no multicycle path and no false path between
   registers inside the block. The three resets are bounded by a maximum
-  delay of 4.0 ns from the port, with hold and removal not checked, and
-  ``test_mode``, ``test_se`` and ``test_mbist_en`` are static in each mode.
+  delay of 4.0 ns from the port, with hold and removal not checked.
+  ``test_mode`` and ``test_se`` are static in each mode. In the functional
+  mode ``test_mbist_en`` may rise at any time. It is synchronized into
+  ``clk_core`` and, like the resets, bounded by 4.0 ns from its port with
+  hold not checked.
 - The modes. The ``shift`` and ``mbist`` modes differ from ``func`` only by
   case analysis on the test inputs and, in ``shift``, by the 40 ns clocks.
   The port budgets are the same in every mode, and the chip times scan

@@ -318,7 +318,8 @@ Resets and the AXI4-Lite port
        transfer that the core has taken completes inside the core, and its
        response is not sent.
    * - ``rst_axi_n`` rises before ``clk_axi`` edge A1
-     - Valids are first sampled at A3, so the first handshake is at A4.
+     - Valids are first sampled at A3 (at A1 in scan mode, where the
+       synchronizer is bypassed), so the first handshake is at A4 (A2).
    * - ``rst_core_n`` low
      - No ready rises. A handshake that was already offered goes through.
        Its response is SLVERR when ``rst_core_n`` falls before the
@@ -446,8 +447,9 @@ Where requests meet
 -------------------
 
 Every row names the testbench runs (``+test=NAME``) that show it. BIST
-entry is at edge T0 as defined in :doc:`specification`, and H is the
-handshake edge of the transfer in question.
+entry is at edge T0 and BIST exit at edge X0 as defined in
+:doc:`specification`, and H is the handshake edge of the transfer in
+question.
 
 .. list-table::
    :header-rows: 1
@@ -551,9 +553,9 @@ handshake edge of the transfer in question.
      - SLVERR and no change; registers other than tables read back
      - ``mbist``
    * - BIST exit and a table write
-     - refused while BIST is active at the edge that takes it, and
-       performed after that. The response says which.
-     - ``axi_races``
+     - refused while BIST is active at the edge that takes it, up to
+       X0 + 2, and performed from X0 + 3. The response says which.
+     - ``axi_races`` shows both outcomes, but not the edge between them
    * - beats during BIST and at its exit
      - ignored
      - ``mbist``
@@ -577,12 +579,13 @@ handshake edge of the transfer in question.
        abandoned line. An assertion in the register block checks in every
        run that the two never meet.
    * - STATUS read taken at the edge at which LINE_ERROR rises
-     - The read returns LINE_ERROR clear, as a LINE_ERRORS read taken at
-       that edge returns the count before the error. The next read returns
-       it set.
+     - The read returns the value after edge H+1, the edge at which the
+       core takes it, so it returns LINE_ERROR set, and a LINE_ERRORS read
+       taken there returns the count with the error.
      - ``lines``
    * - read of STATUS or LINE_ERRORS while the value changes
-     - order free. The read returns the value at H+2.
+     - The read returns the value after edge H+1, the edge at which the
+       core takes it.
      - ``mbist`` checks one such edge, a STATUS read whose handshake is at
        T1 of a BIST entry, which must see DRAINED and BIST_ACTIVE set. No
        run checks LINE_ERRORS there.

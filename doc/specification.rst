@@ -241,10 +241,10 @@ curvature. It is cleared by the core reset, by every write that sets RUN
 from 0 to 1, and at the end of memory BIST. A line counts as received when
 its pixel 0 reaches the surface unit, and it is the first line after a start
 when the count is 0 at that cycle (a clear in the same cycle counts). A line
-already in the unit when the count is cleared finishes as it began; its curvature leaves
-while the next line is processed, using line ``y`` as the line above. No
-curvature leaves while the first line after a start is processed. The
-curvature of the last line before a stop never leaves.
+already in the unit when the count is cleared finishes as it began, and its
+own curvature never leaves. No curvature leaves while the first line after a
+start is processed. The curvature of the last line before a stop never
+leaves.
 
 Line handling
 -------------
@@ -443,24 +443,30 @@ function uses. A mismatch sets the macro's bit in the fail map.
 
 Counting from the edge T0 at which the synchronized ``test_mbist_en`` is
 first seen high (T0 is edge K + 2 when ``test_mbist_en`` rises before edge
-K), BIST_ACTIVE and the flush take effect at T0, the last
-functional access is at T1, ``A_BIST_EN`` is set at T2, and the first BIST
-access is at T4. An open line is abandoned and counts as a short line, and a
-line that completes at entry is not read out.
+K), BIST_ACTIVE and the flush take effect at T0, the last functional access
+is at T1, ``A_BIST_EN`` is set at T2, and the first BIST access is at T4. An
+open line is abandoned and counts as a short line. A beat at T0 is ignored,
+so a line whose last beat falls at T0 counts as short, and a line whose last
+beat falls at T0 - 2 or T0 - 1 is complete but not read out. The ``na`` and
+``ct`` registers still load at T0, and no pixel is loaded after it.
 
-At the end, five edges after the last read, ``test_mbist_done`` rises, and ``test_mbist_fail`` is the OR of
-the fail map. Both stay until ``test_mbist_en`` falls. The controller then
-leaves one idle cycle, clears ``A_BIST_EN``, and leaves another idle cycle
-before functional accesses resume. The exit mirrors the entry. When ``test_mbist_en`` falls before
-``test_mbist_done``, the march stops after the access in progress and
+``test_mbist_done`` rises at T0 + 5,127, four edges after the last read, and
+``test_mbist_fail`` is the OR of the fail map. Both stay until
+``test_mbist_en`` falls. The controller then leaves one idle cycle, clears
+``A_BIST_EN``, and leaves another idle cycle before functional accesses
+resume. With X0 the edge at which the synchronized ``test_mbist_en`` is
+first seen low (X0 = K + 2 when it falls before edge K), ``test_mbist_done``
+and ``test_mbist_fail`` fall at X0, ``A_BIST_EN`` clears at X0 + 1 and
+BIST_ACTIVE at X0 + 2, so a configuration transfer taken at X0 + 2 is
+refused and one taken from X0 + 3 is performed. When ``test_mbist_en`` falls
+before ``test_mbist_done``, the march stops after the access in progress and
 exits in the same way, the macros hold what the march wrote so far, and the
 fail map holds what it found so far. A CTRL write that the core takes at T0
 or later is refused. Other configuration taken exactly at T0 can be
-performed or refused, and its response says which; from T1 on it is
-refused. The fail map stays readable until the
-next BIST or core reset. The line count is cleared at the end of BIST. A core
-reset during BIST ends it at once, without the idle cycles, and leaves the
-macro contents undefined.
+performed or refused, and its response says which; from T1 on it is refused.
+The fail map stays readable until the next BIST or core reset. The line
+count is cleared at the end of BIST. A core reset during BIST ends it at
+once, without the idle cycles, and leaves the macro contents undefined.
 
 Pass-through
 ------------
