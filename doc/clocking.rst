@@ -26,10 +26,11 @@ Clocks
 
 The chip divides ``clk_axi`` by two from the core clock, with rising edges
 aligned, so the two are timed as related clocks and the paths between them
-have one core period. ``clk_axi`` must reach its port within 0.2 ns of
-``clk_core``. Inside the block the crossing paths carry that skew as extra
-uncertainty, early and late, for setup and hold, because a port-level timing
-model of the block does not show them to the chip.
+have one core period, apart from those to the ready ports, given below.
+``clk_axi`` must reach its port within 0.2 ns of ``clk_core``. Inside the
+block the crossing paths carry that skew as extra uncertainty, early and
+late, for setup and hold, because a port-level timing model of the block
+does not show them to the chip.
 
 ``clk_fab`` is asynchronous to both. Nothing crosses into or out of it but
 the reset synchronizer and its own scan chain.
@@ -52,8 +53,19 @@ their own domain's synchronized reset, so a reset of one domain changes
 them only at that domain's clock edges, which the other domain samples on a
 timed path. The address and data registers of the slave have no reset, so an
 AXI reset alone can neither clear part of an address under a core edge nor
-start a transfer. A core reset clears ``link_up``, which makes the slave end
-an owed transfer with SLVERR and hold off new ones until the core is back.
+start a transfer. A core reset clears ``link_up`` at the first core edge
+after it, which makes the slave end an owed transfer with SLVERR and hold
+off new ones until the core is back.
+
+Each ready port is the slave's offer ANDed with ``link_ready``, a core
+register that takes the level of the synchronized core reset at the core
+edges that ``clk_axi`` shares, which the core finds by sampling
+``axi_toggle``, a ``clk_axi`` register that toggles at every edge. An offer
+made at the edge at which a core reset clears ``link_up`` therefore never
+reaches a ready that the master sees, and one made before the reset is still
+taken. In ``func`` and ``mbist`` the constraints give the paths from
+``clk_core`` to the three ready ports two core periods, which the testbench
+assertion ``link_ready_at_axi_edges`` backs.
 
 Resets
 ------

@@ -51,8 +51,9 @@ early and late on cells and nets. Once the clock tree is built
 as ``clk_core``, and the two are timed together. A path from the slave to
 the core is captured one core period after it is launched. A path from the
 core to the slave is timed from the core edge that falls between two
-``clk_axi`` edges, so it has one core period too. No multicycle path is
-used.
+``clk_axi`` edges, so it has one core period too. The paths from
+``clk_core`` to the ready ports are the exception, with two core periods,
+as given under the exceptions below.
 
 The chip delivers ``clk_axi`` within 0.2 ns of ``clk_core``, early or late,
 and the block's timing views do not show the paths between the two domains,
@@ -205,8 +206,32 @@ change a reset only while the clocks are stopped.
 ``test_mbist_en`` is held by case analysis in ``shift`` and ``mbist``. In
 ``func`` it may rise at any time and is taken through a two-flop
 synchronizer, so the ``func`` file gives it the same 4.0 ns maximum delay
-and hold false path as the resets. No exception lies between two registers
-of one clock, and there is no multicycle path.
+and hold false path as the resets.
+
+The only multicycle path ends at the ready ports. The common file sets it
+in every mode, with ``N`` the number of core periods in one ``clk_axi``
+period, which is 2 in ``func``, ``mbist`` and implementation and 1 in
+``shift``, where the path keeps its default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - from, to
+     - reason
+   * - ``set_multicycle_path -setup -start N``
+     - ``clk_core``, ``s_axil_awready``, ``s_axil_wready`` and
+       ``s_axil_arready``
+     - Each ready is the slave's offer ANDed with ``link_ready``, a core
+       register whose changes reach the ready ports only at core edges
+       that ``clk_axi`` shares, so they have the whole ``clk_axi`` period,
+       ``N`` core periods, to the master's next edge. The testbench
+       assertion ``link_ready_at_axi_edges`` checks those edges.
+   * - ``set_multicycle_path -hold -start N-1``
+     - the same
+     - Keeps the hold check where a path of one core period has it.
+
+No exception lies between two registers of one clock.
 
 Each case analysis and each exception has its reason in a comment directly
 above it in the SDC.
@@ -214,19 +239,20 @@ above it in the SDC.
 Endpoints under each exception
 ------------------------------
 
-Each exception of a mode starts at the asynchronous inputs and ends at
-the pins that their paths reach. The table below gives these endpoints for
-release 2.1, from ``make exception-endpoints`` on the output of the whole
-sign-off run of its layout r3 (3139baa), whose figures ``runs/signoff.csv``
-holds from 8242c8f on. It reads the effective SDC of each mode at the
-slow corner, with the routed layout, parasitics and SRAM views of that
-run. The false paths are left out while the paths are counted and the
-maximum delays are kept, because only the maximum delay times a path from
-a port without an input delay.
+Each exception of a mode starts at the asynchronous inputs, or at
+``clk_core`` for the multicycle path, and ends at the pins that its paths
+reach. The table below gives these endpoints for release 2.1, from
+``make exception-endpoints`` on the output of the whole sign-off run of its
+layout r3 (3139baa), whose figures ``runs/signoff.csv`` holds from 8242c8f
+on. It reads the effective SDC of each mode at the slow corner, with the
+routed layout, parasitics and SRAM views of that run. The false and
+multicycle paths are left out while the paths are counted and the maximum
+delays are kept, because only the maximum delay times a path from a port
+without an input delay.
 
 In each mode the ``set_max_delay`` and the ``set_false_path -hold`` start
-at the same ports and cover the same endpoints, so one row stands for
-both.
+at the same ports and cover the same endpoints, as do the setup and hold
+multicycle paths, so one row stands for each pair.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +286,12 @@ both.
      - ``test_mbist_en``
      - 1
      - ``D`` of ``u_mbist_sync.stage1``
+   * - ``func``, ``mbist``
+     - two core periods
+     - ``clk_core``
+     - to be filled
+     - the ports ``s_axil_awready``, ``s_axil_wready`` and
+       ``s_axil_arready``
    * - ``shift``
      - 10.0
      - ``rst_core_n``
@@ -279,6 +311,12 @@ both.
      - ``rst_fab_n``
      - 290
      - 290 ``RESET_B``
+   * - ``shift``
+     - one period, the default
+     - ``clk_core``
+     - to be filled
+     - the ports ``s_axil_awready``, ``s_axil_wready`` and
+       ``s_axil_arready``
 
 The bypass gates are the AND-OR cells (``sg13g2_a21o`` and
 ``sg13g2_a21oi``) that pass a port reset around its synchronizer when
@@ -287,9 +325,10 @@ input, which the timer then reports as an endpoint of the maximum delay
 without a check. The antenna diodes on the ``rst_axi_n`` net are likewise
 reported as endpoints without a check. In ``mbist`` the BIST request is
 held at 1, so it starts no path and its exception is not in that mode's
-file.
+file. The multicycle path reaches only the three ready ports, because
+``link_ready`` is the one ``clk_core`` register that drives them.
 
-Summed over the two exceptions of each mode, the endpoints come to 26 in
+Summed over the exceptions of each mode, the endpoints come to 26 in
 ``func``, 2,144 in ``shift`` and 24 in ``mbist``, 2,194 in all. This is
 the figure that sign-off records for what the exceptions cover.
 
@@ -308,14 +347,42 @@ Implementation constraints
 --------------------------
 
 ``tarnow_pse_flow.sdc`` is the file for synthesis, placement and routing.
-It creates the functional clocks and sources the common file, but sets no
-case analysis, so that the shift paths and the reset bypass are built and
-repaired at the functional periods, which are tighter than the shift
-period. ``test_mode``, ``test_se`` and ``test_mbist_en`` are static in every
-mode and reach all three domains. They get an input delay of 0 ns on
-``clk_core``, so that no endpoint they reach is left unconstrained, and the
-``set_max_delay 10.0 -ignore_clock_latency`` of the shift mode's resets
-and a ``set_false_path -hold``, which override the clock relation towards
+It creates the functional clocks and sources the common file, so it holds
+the port budgets and the exceptions of that file, the multicycle path of
+the ready ports among them. It then sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - constraint
+     - reason
+   * - ``test_mode``
+     - case analysis 0
+     - The reset bypass serves scan only. Timed at the functional periods
+       it would tie every reset port to every flop, so implementation holds
+       it off as ``func`` and ``mbist`` do.
+   * - ``test_se``
+     - input delay 0 ns on ``clk_core``,
+       ``set_max_delay 10.0 -ignore_clock_latency`` and
+       ``set_false_path -hold``
+     - The scan enable is left free, so that the shift paths are built and
+       repaired at the functional periods, which are tighter than the shift
+       period. It is static in every mode and reaches all three domains, so
+       it is bounded rather than timed against one clock, with the 10 ns of
+       the shift mode's resets because it changes only with the 40 ns test
+       clocks running.
+   * - ``test_mbist_en``
+     - input delay 0 ns on ``clk_core``,
+       ``set_max_delay 4.0 -ignore_clock_latency`` and
+       ``set_false_path -hold``
+     - The BIST request may rise at any time in ``func`` and is taken
+       through a two-flop synchronizer, so it gets the bound and hold
+       exception of the ``func`` file, and placement, clock tree and
+       routed repair work to the bound that sign-off judges.
+
+The input delays leave no endpoint of these inputs unconstrained, and the
+maximum delays and hold false paths override the clock relation towards
 ``clk_axi`` and ``clk_fab``.
 
 The flow reads the file before the clock tree with ideal clocks. It sources

@@ -398,16 +398,23 @@ inside. The chip must take the following from these notes and the SDC:
   group, and the chip must declare ``clk_fab`` asynchronous to the other
   two.
 - The exceptions. There is no multicycle path and no false path between
-  registers inside the block. The three resets are bounded by a maximum
-  delay of 4.0 ns from the port, with hold and removal not checked.
-  ``test_mode`` and ``test_se`` are static in each mode. In the functional
-  mode ``test_mbist_en`` may rise at any time. It is synchronized into
-  ``clk_core`` and, like the resets, bounded by 4.0 ns from its port with
-  hold not checked.
+  registers inside the block. In ``func`` and ``mbist`` the paths from
+  ``clk_core`` to ``s_axil_awready``, ``s_axil_wready`` and
+  ``s_axil_arready`` have two core periods, because the core register that
+  gates the readies changes them only at core edges that ``clk_axi``
+  shares, and the chip must time the block's arcs from ``clk_core`` to
+  those ports with the same multicycle path. The three resets are bounded
+  by a maximum delay of 4.0 ns from the port, with hold and removal not
+  checked. ``test_mode`` and ``test_se`` are static in each mode. In the
+  functional mode ``test_mbist_en`` may rise at any time. It is
+  synchronized into ``clk_core`` and, like the resets, bounded by 4.0 ns
+  from its port with hold not checked.
 - The modes. The ``shift`` and ``mbist`` modes differ from ``func`` only by
-  case analysis on the test inputs and, in ``shift``, by the 40 ns clocks.
-  The port budgets are the same in every mode, and the chip times scan
-  shift and BIST at the ports from the SDC of those modes.
+  case analysis on the test inputs and, in ``shift``, by the 40 ns clocks,
+  under which the multicycle path of the ready ports has one period, and
+  the 10 ns bound of the resets. The port budgets are the same in every
+  mode, and the chip times scan shift and BIST at the ports from the SDC of
+  those modes.
 - The early clock of the SRAM macros. In release 2.0 their clock pins
   see the edge at 0.78 to 0.88 ns at the slow corner, 1.17 to 1.28 ns
   ahead of the flops' mean of 2.06 ns (sign-off's slow-corner timing of

@@ -590,9 +590,10 @@ question.
        T1 of a BIST entry, which must see DRAINED and BIST_ACTIVE set. No
        run checks LINE_ERRORS there.
    * - ``rst_core_n`` during BIST
-     - BIST ends at once, without the idle cycles, and the macro contents
-       are undefined
-     - not simulated
+     - BIST ends at once, without the idle cycles. No access is made in
+       the cycle before or after the macros see ``A_BIST_EN`` change, and
+       the macro contents are undefined.
+     - the testbench's core reset in mid-march case
    * - ``rst_core_n`` and ``rst_axi_n`` together in mid-transfer
      - each acts as it does alone, and no response is sent
      - not simulated

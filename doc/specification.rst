@@ -317,7 +317,9 @@ cycle with no gap between lines.
 
 Curvature and texture of pixel ``x`` of line ``n-1`` are loaded into the
 ``ct`` output register exactly 24 edges after normal and albedo of pixel
-``x`` of line ``n``. ``ct_sol`` marks column 0.
+``x`` of line ``n``. ``ct_valid`` and ``ct_sol`` are high in the cycle after
+the edge at which the register is loaded, ``ct_sol`` with column 0. The
+register holds its last value and ``ct_valid`` is low when no beat leaves.
 
 Pipeline
 --------
@@ -465,8 +467,13 @@ fail map holds what it found so far. A CTRL write that the core takes at T0
 or later is refused. Other configuration taken exactly at T0 can be
 performed or refused, and its response says which; from T1 on it is refused.
 The fail map stays readable until the next BIST or core reset. The line
-count is cleared at the end of BIST. A core reset during BIST ends it at
-once, without the idle cycles, and leaves the macro contents undefined.
+count is cleared at the end of BIST.
+
+A core reset during BIST ends it at once, without the idle cycles. The BIST
+port registers clear with the reset and ``A_BIST_EN`` at the first core
+edge after it, so no access is made in the cycle before or after the macros
+see it change. The macro contents are undefined, because the reset can cut
+an access near an edge.
 
 Pass-through
 ------------
