@@ -350,3 +350,79 @@
     if (expected_short != 2 || expected_extra == 0)
       report_error($sformatf("bench: %0d short lines and %0d extra beats", expected_short, expected_extra));
   endtask
+
+  // core reset against a transfer at the slave
+
+  // Waits from the falling clk_core edge after edge target - 1, or from
+  // earlier, to lead_ns before edge target.
+  task automatic wait_before_edge(input longint target, input real lead_ns);
+    while (core_edge < target - 1 || clk_core) @(negedge clk_core);
+    #(period_ns / 2.0 - lead_ns);
+    if (core_edge != target - 1 || $realtime - core_rise_time < period_ns - lead_ns - 0.01)
+      report_error($sformatf("bench: %0.1f ns before edge %0d missed", lead_ns, target));
+  endtask
+
+  // The reset falls 2 ns before core edge S and rises 2 ns before S+3, or
+  // lasts an eighth of a cycle. Held: the valids rise after clk_axi edge A,
+  // so the slave first samples them at A+2, and S is A+2 (a clk_axi edge) or
+  // A+1. Offered: the ready rose at edge F, and S is F+2, the handshake
+  // edge, or F+1.
+  task automatic core_reset_at_transfer(input bit write, input bit offered, input bit axi_edge, input bit pulse,
+                                        input int row, input int w);
+    axi_result_t result;
+    longint fall_edge;
+    longint quiet_from;
+    bit [15:0] addr = write ? table_address((row + w) % 3, row, w) : STATUS;
+    bit [31:0] old_word = table_words[row][w];
+    bit [31:0] new_word = (old_word ^ (32'h1357_9BDF << (w % 4))) & 32'h3FFF_FFFF;
+    string what = write ? "table write" : "STATUS read";
+    what = {what, offered ? " offered" : " held", axi_edge ? ", S a clk_axi edge" : ", S not a clk_axi edge"};
+    what = {what, pulse ? ", reset of an eighth of a cycle" : ", reset of three edges"};
+    repeat (3) axi_next_cycle();
+    fork
+      axi_transfer(write, addr, new_word, 4'hF, offered ? MODE_CUT : MODE_CHECK, 0, result);
+      begin
+        longint offer = axi_offer_edge;
+        if (offered) begin
+          wait (axi_offer_edge != offer);
+          fall_edge = axi_offer_edge + (axi_edge ? 2 : 1);
+          quiet_from = axi_offer_edge + 2;
+        end else begin
+          if (write) wait (s_axil_awvalid && s_axil_wvalid);
+          else wait (s_axil_arvalid);
+          fall_edge = core_edge + (axi_edge ? 2 : 1);
+          quiet_from = fall_edge;
+        end
+        wait_before_edge(fall_edge, 2.0);
+        if (offered != (write ? s_axil_awready && s_axil_wready : s_axil_arready))
+          report_error($sformatf("bench: %s: ready %b when the reset falls", what, !offered));
+        core_reset_now();
+        ready_quiet_from = quiet_from;
+        if (pulse) #(period_ns / 8.0);
+        else wait_before_edge(fall_edge + 3, 2.0);
+        rst_core_n = 1'b1;
+        set_core_ready();
+        ready_quiet_until = core_ready_from;
+      end
+    join
+    if (offered) begin
+      if (result.handshake != quiet_from || result.resp !== SLVERR)
+        report_error($sformatf("%s: handshake at edge %0d, answered %0d, expected %0d and SLVERR", what,
+                               result.handshake, result.resp, quiet_from));
+    end else if (result.handshake != ready_quiet_until + 2 || result.resp !== OKAY) begin
+      report_error($sformatf("%s: handshake at edge %0d, answered %0d, expected %0d and OKAY", what,
+                             result.handshake, result.resp, ready_quiet_until + 2));
+    end
+    ready_quiet_from = NEVER;
+    ready_quiet_until = NEVER;
+    if (write)
+      for (int copy = 0; copy < 3; copy++) axi_read(table_address(copy, row, w));
+    axi_read(STATUS);
+  endtask
+
+  task automatic run_core_reset_at_transfers();
+    for (int w = 0; w < 8; w++) axi_write(table_address(w % 3, 8'h81, w), 32'h0123_4567 * 32'(w + 1) & 32'h3FFF_FFFF);
+    for (int index = 0; index < 16; index++)
+      core_reset_at_transfer(index % 2 == 1, index / 8 == 1, (index / 2) % 2 == 0, (index / 4) % 2 == 1, 8'h81,
+                             index % 8);
+  endtask

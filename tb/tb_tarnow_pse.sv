@@ -494,6 +494,54 @@ module tb_tarnow_pse;
     end
   end
 
+  // a sol bit marks a loaded beat, so it is low whenever its valid is low
+  bit na_sol_reported = 1'b0;
+  bit ct_sol_reported = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (checking) begin
+      if (na_valid !== 1'b1 && na_sol !== 1'b0) begin
+        if (!na_sol_reported) report_error($sformatf("na_sol %b with na_valid %b", na_sol, na_valid));
+        na_sol_reported = 1'b1;
+      end else begin
+        na_sol_reported = 1'b0;
+      end
+      if (ct_valid !== 1'b1 && ct_sol !== 1'b0) begin
+        if (!ct_sol_reported) report_error($sformatf("ct_sol %b with ct_valid %b", ct_sol, ct_valid));
+        ct_sol_reported = 1'b1;
+      end else begin
+        ct_sol_reported = 1'b0;
+      end
+    end
+  end
+
+  // The slave's outputs belong to clk_axi, so they change only at its rising
+  // edges, and a ready seen between two of them is the one the next edge samples.
+  realtime core_rise_time = 0.0;
+  realtime axi_rise_time = -1.0;
+
+  always @(posedge clk_core) core_rise_time = $realtime;
+  always @(posedge clk_axi) axi_rise_time = $realtime;
+
+  always @(s_axil_awready or s_axil_wready or s_axil_arready or s_axil_bvalid or s_axil_bresp or s_axil_rvalid or
+           s_axil_rresp or s_axil_rdata) begin
+    if (checking && $realtime != axi_rise_time)
+      report_error($sformatf("AXI4-Lite outputs changed %0.3f ns after a clk_axi edge: aw %b w %b ar %b b %b r %b",
+                             $realtime - axi_rise_time, s_axil_awready, s_axil_wready, s_axil_arready,
+                             s_axil_bvalid, s_axil_rvalid));
+  end
+
+  // no ready from edge ready_quiet_from up to the edge before ready_quiet_until
+  longint ready_quiet_from = NEVER;
+  longint ready_quiet_until = NEVER;
+
+  always @(negedge clk_core) begin
+    if (checking && core_edge >= ready_quiet_from && core_edge < ready_quiet_until &&
+        {s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b0)
+      report_error($sformatf("ready with the core in reset or not yet back: aw %b w %b ar %b", s_axil_awready,
+                             s_axil_wready, s_axil_arready));
+  end
+
   task automatic wait_outputs();
     int guard = 0;
     while (na_expect.size() != 0 || ct_expect.size() != 0) begin
@@ -1492,6 +1540,9 @@ module tb_tarnow_pse;
     axi_read(CTRL);
     repeat (10) @(negedge clk_fab);
     test_mode = 1'b0;
+
+    // core reset against a read or a table write held or offered at the slave
+    run_core_reset_at_transfers();
   endtask
 
   task automatic run_lines_errors();
@@ -2070,12 +2121,15 @@ module tb_tarnow_pse;
     drop_outputs(entry + 2, entry + 8);
   endtask
 
+  longint bist_done_edge = NEVER;
+
   task automatic wait_bist_done();
     int guard = 0;
     while (test_mbist_done !== 1'b1 && guard < 40000) begin
       drive_beat(guard % 3 == 0, guard % 1024 == 0, noise_beat());
       guard++;
     end
+    bist_done_edge = core_edge;
     idle(1);
     if (test_mbist_done !== 1'b1) report_error("test_mbist_done never rose");
     if (test_mbist_fail !== 1'b0) report_error("test_mbist_fail is set");
@@ -2106,6 +2160,89 @@ module tb_tarnow_pse;
     for (int row = 0; row < 256; row++)
       for (int c = 0; c < 3; c++)
         for (int i = 0; i < LIGHTS; i++) coefs[row][c][i] = 0;
+  endtask
+
+  // Lines stream back to back, and test_mbist_en rises so that T0 is the
+  // edge that loads pixel 0 of the last complete line into the na register,
+  // or column 0 of the line before it into the ct register. That beat may
+  // leave, and its sol bit must fall with its valid.
+  task automatic bist_after_column_0(input bit curvature);
+    int base = lines_done;
+    longint first_column;
+    bit column_left = 1'b0;
+    load_rows(rows_for(0, 3));
+    fork
+      axi_write(CTRL, 32'h1);
+      begin
+        wait_run_start();
+        for (int index = 0; index < 3; index++) send_line(index);
+        send_line(3, 0, 80);
+        idle(1);
+      end
+      begin
+        wait (lines_done == base + 3);
+        first_column = line_end_edge + NA_DELAY + (curvature ? CT_DELAY : 0);
+        while (core_edge != first_column - 3) @(negedge clk_core);
+        enter_bist();
+        if (bist_entry_edge != first_column)
+          report_error($sformatf("bench: T0 at edge %0d, column 0 loaded at %0d", bist_entry_edge, first_column));
+        while (core_edge != first_column) @(negedge clk_core);
+        if (curvature) column_left = ct_valid === 1'b1 && ct_sol === 1'b1;
+        else column_left = na_valid === 1'b1 && na_sol === 1'b1;
+      end
+    join
+    if (!column_left) report_error($sformatf("bench: column 0 did not leave on the %s stream at T0",
+                                             curvature ? "ct" : "na"));
+    wait_bist_done();
+    leave_bist();
+    repeat (100) @(negedge clk_core);
+  endtask
+
+  // A core reset a third of a cycle after a march access must end BIST with
+  // no access next to the change of A_BIST_EN, which the SRAM wrappers
+  // assert. The block must then take configuration and pass BIST again.
+  task automatic core_reset_in_march(input longint access_from_t0);
+    longint access_edge;
+    enter_bist();
+    access_edge = bist_entry_edge + access_from_t0;
+    while (core_edge != access_edge) @(posedge clk_core);
+    #(period_ns / 3.0);
+    core_reset_now();
+    repeat (2) @(negedge clk_core);
+    #1.1;
+    test_mbist_en = 1'b0;
+    repeat (3) @(negedge clk_core);
+    release_core_reset();
+    bist_phase = 1'b0;
+    bist_stop = 1'b0;
+    engine = ENGINE_STOPPED;
+    for (int row = 0; row < 256; row++)
+      for (int w = 0; w < 8; w++) table_known[row][w] = 1'b0;
+    check_status(32'h1);
+    axi_read(BIST_FAIL_MAP);
+    axi_read(LINE_ERRORS);
+    axi_write(table_address(int'(access_from_t0 % 3), 8'h3C, 5), 32'h2345_6789 ^ 32'(access_from_t0));
+    for (int copy = 0; copy < 3; copy++) axi_read(table_address(copy, 8'h3C, 5));
+  endtask
+
+  task automatic core_resets_in_march();
+    longint march = bist_done_edge - bist_entry_edge;
+    if (march < 4000 || march > 8000) report_error($sformatf("bench: test_mbist_done rose %0d edges after T0", march));
+    $display("mbist: test_mbist_done rises %0d edges after T0", march);
+
+    // After the first access (T4), in the middle, and after each of the last
+    // two edges that may hold the last read. test_mbist_done rises five edges
+    // after the edge that issues it and four after the macros take it.
+    core_reset_in_march(4);
+    core_reset_in_march(march / 2);
+    core_reset_in_march(march - 5);
+    core_reset_in_march(march - 4);
+
+    enter_bist();
+    wait_bist_done();
+    axi_read(BIST_FAIL_MAP);
+    leave_bist();
+    check_status(32'h1);
   endtask
 
   task automatic run_mbist();
@@ -2278,6 +2415,11 @@ module tb_tarnow_pse;
     check_line_error(1'b1, "after a CTRL write refused at T0");
     axi_read(BIST_FAIL_MAP);
     check_status(32'h41);
+
+    // each stream cut by BIST right after a column 0, then core resets in mid-march
+    bist_after_column_0(1'b1);
+    bist_after_column_0(1'b0);
+    core_resets_in_march();
   endtask
 
   task automatic run_tables();
