@@ -58,9 +58,11 @@ set_output_delay {*}$axi_outside -max 7.8 $axi_outputs
 set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 
 # The readies leave as the slave's offer gated by link_ready, a clk_core
-# register that changes only at core edges that clk_axi shares (testbench
-# assertion link_ready_at_axi_edges). At the functional periods its paths to
-# the ready ports therefore start an edge earlier than a core launch would.
+# register that changes only at core edges that clk_axi shares while an offer
+# can be high. The testbench checks that every AXI4-Lite output changes only
+# at a clk_axi rising edge. At the functional periods the paths from
+# link_ready to the ready ports therefore start an edge earlier than a core
+# launch would.
 set ready_outputs [get_ports {s_axil_awready s_axil_wready s_axil_arready}]
 set ready_cycles [expr {round([get_property [get_clocks clk_axi] period] / [get_property [get_clocks clk_core] period])}]
 # two core periods from link_ready to the ready ports where clk_axi is half the core clock

@@ -60,12 +60,15 @@ off new ones until the core is back.
 Each ready port is the slave's offer ANDed with ``link_ready``, a core
 register that takes the level of the synchronized core reset at the core
 edges that ``clk_axi`` shares, which the core finds by sampling
-``axi_toggle``, a ``clk_axi`` register that toggles at every edge. An offer
-made at the edge at which a core reset clears ``link_up`` therefore never
-reaches a ready that the master sees, and one made before the reset is still
-taken. In ``func`` and ``mbist`` the constraints give the paths from
-``clk_core`` to the three ready ports two core periods, which the testbench
-assertion ``link_ready_at_axi_edges`` backs.
+``axi_toggle``, a ``clk_axi`` register that toggles at every edge. While
+the AXI4-Lite reset holds ``axi_toggle``, ``link_ready`` follows every core
+edge, and the offers are 0. An offer made at the edge at which a core
+reset clears ``link_up`` therefore never reaches a ready that the master
+sees, and one made before the reset is still taken. In ``func`` and
+``mbist`` the constraints give the paths from ``clk_core`` to the three
+ready ports two core periods. The testbench backs this by checking, in
+every run, that each AXI4-Lite output changes only at a ``clk_axi`` rising
+edge.
 
 Resets
 ------

@@ -226,7 +226,8 @@ period, which is 2 in ``func``, ``mbist`` and implementation and 1 in
        register whose changes reach the ready ports only at core edges
        that ``clk_axi`` shares, so they have the whole ``clk_axi`` period,
        ``N`` core periods, to the master's next edge. The testbench
-       assertion ``link_ready_at_axi_edges`` checks those edges.
+       checks in every run that each AXI4-Lite output changes only at a
+       ``clk_axi`` rising edge.
    * - ``set_multicycle_path -hold -start N-1``
      - the same
      - Keeps the hold check where a path of one core period has it.
