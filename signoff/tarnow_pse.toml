@@ -152,3 +152,19 @@ says = "FAIL: table copy 0"
 patch = "tests/faults/table_skip_compare_stuck_0.patch"
 command = "make check-table-reads"
 says = "FAIL: table copy 0"
+
+[[fault]]
+patch = "tests/faults/axi_ready_ungated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/link_ready_every_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ct_sol_gated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_en_async_reset.patch"
+fails = "bench"
