@@ -1,5 +1,11 @@
 # clock tree, within the fanout limit of 8 that the cell library sets
 export CTS_CLUSTER_SIZE = 8
+
+# The tree is built of buffers. Left to choose, the builder took inverters on
+# one netlist and the tree came 0.3 ns earlier than the buffer trees before
+# it, which took the SRAMs' clock lead from the register paths out of them
+# and left the sample banks' read paths short at global route.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export PRE_CTS_TCL = $(FLOW_DIR)/macro_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 

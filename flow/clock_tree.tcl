@@ -16,6 +16,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The BIST request's port buffer is kept. Under its 4.0 ns bound, setup
+# repair took it out, which left the port driving the synchronizer directly.
+foreach iterm [[[ord::get_db_block] findNet test_mbist_en] getITerms] {
+  [$iterm getInst] setDoNotTouch 1
+}
+
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 source $::env(PSE_FLOW_SDC)
