@@ -331,8 +331,9 @@ and ``test_se`` low:
    controller stops the engine (RUN clears, an open line is dropped) before
    it switches the macros to their BIST ports.
 #. Wait for ``test_mbist_done``. It rises 5,127 ``clk_core`` edges after
-   the synchronized enable is first seen (about 40.2 us), as the testbench's
-   ``mbist`` run measures.
+   the synchronized enable is first seen (about 40.2 us), as the RTL has
+   it. The testbench's ``mbist`` run checks only that it rises between
+   4,000 and 8,000 edges after T0.
 #. Read ``test_mbist_fail``, which is the OR of the per-macro fail map.
    The fail map itself can be read over AXI4-Lite (BIST_FAIL_MAP).
 #. Drop ``test_mbist_en``. Done and fail fall, and the controller hands

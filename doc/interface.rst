@@ -593,7 +593,10 @@ question.
      - BIST ends at once, without the idle cycles. No access is made in
        the cycle before or after the macros see ``A_BIST_EN`` change, and
        the macro contents are undefined.
-     - the testbench's core reset in mid-march case
+     - ``mbist``, a core reset a third of a cycle after the first march
+       access, the middle one and the last two, each followed by a table
+       write read back from all three copies and, at the end, a whole BIST
+       that passes
    * - ``rst_core_n`` and ``rst_axi_n`` together in mid-transfer
      - each acts as it does alone, and no response is sent
      - not simulated

@@ -496,7 +496,8 @@ Modes
      - case analysis
    * - ``func``
      - ``clk_core`` 7.843 ns, ``clk_axi`` 15.686 ns, ``clk_fab`` 10.0 ns
-     - ``test_mode`` 0, ``test_se`` 0, ``test_mbist_en`` 0
+     - ``test_mode`` 0, ``test_se`` 0. ``test_mbist_en`` may rise at any
+       time and is bounded by 4.0 ns from its port.
    * - ``shift``
      - every clock port at 40 ns
      - ``test_mode`` 1, ``test_se`` 1, ``test_mbist_en`` 0

@@ -154,9 +154,11 @@ Configuration
 ``pse_axil_slave`` runs on ``clk_axi`` with its own synchronized reset. It
 hands a request (``req``, ``req_write``, ``req_addr[15:2]``,
 ``req_wdata[31:0]``, ``req_wstrb[3:0]``) to the core and takes back
-``done``, ``resp_err``, ``resp_rdata[31:0]`` and ``link_up``. ``req`` and the
-response registers are reset synchronously, the address and data registers
-not at all.
+``done``, ``resp_err``, ``resp_rdata[31:0]``, ``link_up`` and
+``link_ready``, and gives the core ``axi_toggle``, which toggles at every
+``clk_axi`` edge. Each ready port is the slave's offer register ANDed with
+``link_ready``. ``req`` and the response registers are reset synchronously,
+the address and data registers not at all.
 
 ``pse_regs`` runs on ``clk_core``. It captures a request in one cycle,
 performs it, and raises ``done`` at the third edge after the capture. It
