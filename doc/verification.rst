@@ -38,7 +38,12 @@ specification gives.
        throughput, the odd pixel's latency and the pass-through latency.
    * - ``test=resets``
      - Each reset alone in mid-traffic, the first access after each, and
-       the core reset one to five cycles after a read's handshake.
+       the core reset one to five cycles after a read's handshake. A STATUS
+       read or a table write held at the slave, or already offered, while
+       the core reset falls 2 ns before a core edge S that is or is not a
+       ``clk_axi`` edge, for three edges or an eighth of a cycle: no ready
+       from S up to the first ``clk_axi`` edge after C3, then OKAY; an
+       offered transfer hands over and answers SLVERR.
    * - ``test=lines``
      - Short, long and gapped lines, beats outside a line, LINE_ERRORS.
    * - ``test=config_stream``
@@ -55,7 +60,12 @@ specification gives.
      - The AXI reset alone during writes at every phase of the core clock.
    * - ``test=mbist``
      - BIST over all 22 macros, entry and exit mid-workload, configuration
-       refused during BIST, RUN cleared, tables reloaded afterwards.
+       refused during BIST, RUN cleared, tables reloaded afterwards. An
+       entry whose T0 loads column 0 of the curvature stream, and one whose
+       T0 loads pixel 0 of the normal stream. A core reset a third of a
+       cycle after the first march access, the middle one and the last two,
+       each followed by a table write read back from all three copies, and
+       a whole BIST that passes at the end.
    * - ``test=tables``
      - Load and read-back of each table copy, with byte strobes.
    * - ``test=axi_races``
@@ -70,9 +80,12 @@ specification gives.
        the middle of a line and just after a line's last beat, with the
        line count and both error counts.
 
-The sign-off command's bench check builds and runs all twelve in 21 to
-24 s, of which about 3 s are simulation, on the change that added the last
-two.
+Every run also checks at every core edge that ``na_sol`` and ``ct_sol``
+are 0 while their valid is 0, and that every AXI4-Lite output changes only
+at a ``clk_axi`` rising edge, which backs the ready ports' multicycle path
+(:doc:`constraints`). The sign-off command's bench check builds and runs
+all twelve in 33 to 36 s, of which about 6 s are simulation, on the change
+that added the core reset and flush cases.
 With a deliberately wrong bench (an output or a response expected one cycle
 late, or seed entry 16 set to 4034) the runs fail, which shows that the
 checks bite. The last two runs also failed on each of nine wrong
@@ -340,6 +353,32 @@ are ``[[fault]]`` entries of the sign-off configuration.
 The whole sign-off of release 2.1's first layout caught all nine. Copies 1
 and 2 read every pixel, so no skip logic of theirs exists to test.
 
+Core reset and BIST flush
+-------------------------
+
+On the RTL before ``link_ready``, the ``ct_sol`` load on every edge and
+the late clear of ``A_BIST_EN``, the new cases fail: ``resets`` sees a
+ready at S in the four held cases with S a ``clk_axi`` edge, ``mbist``
+sees ``ct_sol`` high with ``ct_valid`` low from T0+1, and
+``bist_mode_change_idle`` fails at the edge after each of the four core
+resets in mid-march. Four planted faults in ``tests/faults`` undo one mend
+each and are ``[[fault]]`` entries of the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - readies not gated by ``link_ready`` (``axi_ready_ungated``)
+     - ``resets``, a ready too early
+   * - ``link_ready`` loaded at every core edge
+       (``link_ready_every_edge``)
+     - ``resets``, an AXI4-Lite output changing between ``clk_axi`` edges
+   * - ``ct_sol`` held between beats (``ct_sol_gated``)
+     - ``mbist``, ``ct_sol`` high with ``ct_valid`` low
+   * - ``A_BIST_EN`` cleared with the reset (``bist_en_async_reset``)
+     - ``mbist``, ``bist_mode_change_idle``
+
 Not covered
 -----------
 
@@ -350,10 +389,9 @@ sign-off run's grid solution and judges a Metal1 rail and the cell
 supply pins on it as one conductor; rows that cross a rail within the
 width of a cell's finger are reported, not judged. The equivalence proof leaves glitches on clocks and
 resets and the clock-domain crossings to sign-off. No run exercises a
-refit count of 1 in the testbench, since that count is not built. A core
-reset during BIST, which ends BIST without the idle cycles, is not
-simulated, and neither are the core and AXI4-Lite resets together in
-mid-transfer. Apart from DRAINED at a BIST entry and LINE_ERROR at an
+refit count of 1 in the testbench, since that count is not built. The
+core and AXI4-Lite resets together in mid-transfer are not simulated, nor
+is a core reset in BIST with ``test_mbist_en`` held high through it. Apart from DRAINED at a BIST entry and LINE_ERROR at an
 extra beat, no run checks the edge at which a read of STATUS or LINE_ERRORS
 sees a value that changes under it, and the BIST exit in
 ``test=axi_races`` checks that each answer matches its effect, not the
