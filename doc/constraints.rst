@@ -244,7 +244,7 @@ Each exception of a mode starts at the asynchronous inputs, or at
 ``clk_core`` for the multicycle path, and ends at the pins that its paths
 reach. The table below gives these endpoints for release 2.1, from
 ``make exception-endpoints`` on the output of the whole sign-off run of its
-layout r3 (3139baa), whose figures ``runs/signoff.csv`` holds from 8242c8f
+layout m4 (fbb4b28), whose figures ``runs/signoff.csv`` holds from 6375c14
 on. It reads the effective SDC of each mode at the slow corner, with the
 routed layout, parasitics and SRAM views of that run. The false and
 multicycle paths are left out while the paths are counted and the maximum
@@ -268,20 +268,19 @@ multicycle paths, so one row stands for each pair.
      - ``rst_core_n``
      - 3
      - ``RESET_B`` of ``u_core_reset.stage1`` and ``u_core_reset.stage2``,
-       ``A1`` of the bypass gate ``_130847_``
+       ``A1`` of the bypass gate ``_157754_``
    * - ``func``, ``mbist``
      - 4.0
      - ``rst_axi_n``
-     - 6
+     - 3
      - ``RESET_B`` of ``u_axi_reset.stage1`` and ``u_axi_reset.stage2``,
-       ``A2`` of the bypass gate ``_130437_``, ``A`` of the antenna diodes
-       ``ANTENNA_30``, ``ANTENNA_134`` and ``ANTENNA_135``
+       ``A1`` of the bypass gate ``_157774_``
    * - ``func``, ``mbist``
      - 4.0
      - ``rst_fab_n``
      - 3
      - ``RESET_B`` of ``u_fab_reset.stage1`` and ``u_fab_reset.stage2``,
-       ``A1`` of the bypass gate ``_130439_``
+       ``A1`` of the bypass gate ``_125796_``
    * - ``func``
      - 4.0
      - ``test_mbist_en``
@@ -290,23 +289,22 @@ multicycle paths, so one row stands for each pair.
    * - ``func``, ``mbist``
      - two core periods
      - ``clk_core``
-     - to be filled
+     - 3
      - the ports ``s_axil_awready``, ``s_axil_wready`` and
        ``s_axil_arready``
    * - ``shift``
      - 10.0
      - ``rst_core_n``
-     - 736
-     - 699 ``RESET_B``, 35 ``D`` of flops with a synchronous reset in
-       ``u_regs``, ``GATE`` of ``u_regs.u_light_gate`` and
+     - 737
+     - 698 ``RESET_B``, 37 ``D`` of flops with a synchronous reset in
+       ``u_regs`` and ``u_mbist``, ``GATE`` of ``u_regs.u_light_gate`` and
        ``u_regs.u_level_gate``
    * - ``shift``
      - 10.0
      - ``rst_axi_n``
-     - 46
-     - 41 ``D`` of flops with a synchronous reset in ``u_axil_slave``,
-       ``RESET_B`` of ``u_axi_reset.stage1`` and ``u_axi_reset.stage2``,
-       ``A`` of the three antenna diodes
+     - 44
+     - 42 ``D`` of flops with a synchronous reset in ``u_axil_slave``,
+       ``RESET_B`` of ``u_axi_reset.stage1`` and ``u_axi_reset.stage2``
    * - ``shift``
      - 10.0
      - ``rst_fab_n``
@@ -315,7 +313,7 @@ multicycle paths, so one row stands for each pair.
    * - ``shift``
      - one period, the default
      - ``clk_core``
-     - to be filled
+     - 3
      - the ports ``s_axil_awready``, ``s_axil_wready`` and
        ``s_axil_arready``
 
@@ -323,26 +321,26 @@ The bypass gates are the AND-OR cells (``sg13g2_a21o`` and
 ``sg13g2_a21oi``) that pass a port reset around its synchronizer when
 ``test_mode`` is high. With ``test_mode`` at 0 the path ends at their
 input, which the timer then reports as an endpoint of the maximum delay
-without a check. The antenna diodes on the ``rst_axi_n`` net are likewise
-reported as endpoints without a check. In ``mbist`` the BIST request is
+without a check. In ``mbist`` the BIST request is
 held at 1, so it starts no path and its exception is not in that mode's
 file. The multicycle path reaches only the three ready ports, because
 ``link_ready`` is the one ``clk_core`` register that drives them.
 
 Summed over the exceptions of each mode, the endpoints come to 26 in
-``func``, 2,144 in ``shift`` and 24 in ``mbist``, 2,194 in all. This is
+``func``, 2,148 in ``shift`` and 24 in ``mbist``, 2,198 in all. This is
 the figure that sign-off records for what the exceptions cover.
 
-Release 2.0 (the whole sign-off of 9973671's layout) gave 2,172. The
-script's comparison with that table lists 34 endpoint rows added and 12
-removed. The two new ``RESET_B`` in ``shift`` are those of the read skip's
-valid bit (``u_pixel_pipe.u_skip_first.holding``) and of its registered
-decision (``u_pixel_pipe.skip_first``), both on the core reset. The
-router's antenna repair put three diodes on the ``rst_axi_n`` net, which
-add three endpoints to each of the six exceptions that start there. The
-bypass gates changed only their names, as the synthesis numbers its gates
-anew. Release 1.2 (the clean clone of aff130f) gave 2,176, for the reasons
-given with release 2.0's table at 8b121bd.
+Release 2.1's layout r3 before the mends (the whole sign-off of 3139baa's
+layout) gave 2,194. The multicycle path adds its three ports to each of
+the two exceptions in all three modes (18). In ``shift`` the core reset
+reaches two more ``D`` pins, those of ``link_ready`` and of ``bist_en``,
+and one ``RESET_B`` fewer, that of ``bist_en``, and the AXI4-Lite reset
+reaches the ``D`` of ``axi_toggle``, which adds four over the two pairs. The
+router put no antenna diode on the ``rst_axi_n`` net of this layout, which
+removes the three that r3 had from each of the six exceptions that start
+there (18 fewer). The bypass gates changed only their names, as the
+synthesis numbers its gates anew. Release 2.0 (the whole sign-off of
+9973671's layout) gave 2,172.
 
 Implementation constraints
 --------------------------

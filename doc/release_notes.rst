@@ -35,8 +35,18 @@ function's RTL has its reason and commit here.
        are the largest single item and every one is read on every valid
        pixel
 
-None of them changes the function at the ports, and the locked testbench
-passes on each.
+   * - 677d32c, b1887e0, 21d536b
+     - each ready of the AXI4-Lite slave gated by ``link_ready``, ``ct_sol``
+       loaded with the beat's valid on every edge, and ``A_BIST_EN`` cleared
+       at the first core edge of a core reset (release 2.1)
+     - a ready rising while the core was in reset, ``ct_sol`` high with
+       ``ct_valid`` low after a BIST flush, and ``A_BIST_EN`` changing next
+       to a BIST access at a core reset, each against the interface
+       chapter or the SRAM datasheets (run record "Release 2.1 repairs")
+
+The first four change no function at the ports, and the locked testbench
+passes on each. The last three mend the ports' behaviour where it broke the
+documents, and the testbench has a case for each.
 
 Release 2.1, in work
 --------------------
