@@ -157,9 +157,9 @@ x = (2k+1) W/10 + 30 um (k = 0 to 4):
 The chip's TopMetal2 grid must land on all twenty taps of each copy. The
 static IR drop is shared between the two levels as :doc:`power` gives it.
 The chip's grid, from its bumps down to the taps, may drop at most 0.4% of
-the supply at the peak workload's power. The sign-off run of release 2.0
-(9973671) gave 252.0 mW for one copy at the peak workload and the typical
-corner (release 1.2: 249.4 mW).
+the supply at the peak workload's power. The whole sign-off of release
+2.1's layout m4 (6375c14) gave 230.0 mW for one copy at the peak workload
+and the typical corner (release 2.0: 252.0 mW).
 
 Metal fill
 ----------
@@ -243,10 +243,10 @@ and it shifts clock arrival between branches of the block's clock tree,
 which can take setup or hold margin. No extraction with fill was run, and
 the size of this effect is not known.
 
-What the chip has for it is the slack of the whole sign-off run of
-``make signoff`` on a clean clone of 8242c8f (release 2.1's layout r3, run
-record "Release 2.1 layouts"; release 2.1 is not yet cut), with 5% OCV and
-the block's clock uncertainty. Release 2.0's figures (clean clone of
+What the chip has for it is the slack of the whole sign-off of release
+2.1's layout m4 with ``--record`` (6375c14, run record "Release 2.1
+repairs"; release 2.1 is not yet cut), with 5% OCV and the block's clock
+uncertainty. Release 2.0's figures (clean clone of
 9973671) are given beside it.
 
 .. list-table::
@@ -255,35 +255,35 @@ the block's clock uncertainty. Release 2.0's figures (clean clone of
    * - check
      - modes
      - corner
-     - worst slack, 8242c8f (ns)
+     - worst slack, 6375c14 (ns)
      - release 2.0 (ns)
    * - setup
      - ``func``, ``mbist``
      - slow
-     - +0.710
+     - +0.681
      - +0.736
    * - setup
      - ``shift``
      - slow
-     - +4.23
+     - +4.72
      - +4.42
    * - hold
      - every mode
      - fast
-     - +0.084
+     - +0.079
      - +0.072
    * - hold
      - every mode
      - typical
-     - +0.142
+     - +0.143
      - +0.149
    * - hold
      - every mode
      - slow
-     - +0.214
+     - +0.226
      - +0.261
 
-The setup margin in ``func`` is 9.1% of the 7.843 ns period (9.4% in
+The setup margin in ``func`` is 8.7% of the 7.843 ns period (9.4% in
 release 2.0). The chip must:
 
 #. Fill Metal2 to Metal5 and TopMetal2 over the block's GDS to the
@@ -358,7 +358,7 @@ and the SRAM macros are not on the chains.
 The 16 chains run from ``test_si[i]`` to ``test_so[i]``, and no chain
 inverts. Each scan end has 40% of its clock's period as its budget (16 ns
 in shift). The lengths below were traced through the routed netlist of
-release 2.0 (9973671) by the scan check of ``make signoff``:
+release 2.1's layout m4 (6375c14) by the scan check of ``make checks``:
 
 .. list-table::
    :header-rows: 1
@@ -366,21 +366,21 @@ release 2.0 (9973671) by the scan check of ``make signoff``:
    * - chains
      - clock
      - flops each
-   * - 0 to 3, 5 to 8, 10 to 12
-     - ``clk_core``
-     - 594
-   * - 4, 9, 13
+   * - 0 to 12
      - ``clk_core``
      - 595
+   * - 13
+     - ``clk_core``
+     - 596
    * - 14
      - ``clk_axi``
-     - 92
+     - 93
    * - 15
      - ``clk_fab``
      - 290
 
-The chains hold all 8,701 flops. The longest is 595 flops, so one load or
-unload takes 595 shift cycles (23.8 us at 25 MHz). The chains are stitched
+The chains hold all 8,714 flops. The longest is 596 flops, so one load or
+unload takes 596 shift cycles (23.8 us at 25 MHz). The chains are stitched
 by location after placement, and the ``clk_core`` flops are split into 14
 strips of equal count, so the lengths follow the flop count of each
 netlist. The first stage of each synchronizer sits on its chain directly

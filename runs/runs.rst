@@ -575,3 +575,39 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - 66
      - 0
      - 1.95
+   * - :doc:`036_release_2_1_repairs`
+     - 5973577 (m1)
+     - sign-off slack and drop
+     - 0.05
+     - 0.00
+     - 0.077
+     - -
+     - -
+     - -
+   * - :doc:`036_release_2_1_repairs`
+     - clock tree of buffers (m2)
+     - sign-off slack and drop
+     - 0.79
+     - 0.00
+     - 0.080
+     - -
+     - -
+     - -
+   * - :doc:`036_release_2_1_repairs`
+     - 696318d (m3)
+     - sign-off slack and drop
+     - 0.68
+     - 0.00
+     - 0.079
+     - -
+     - -
+     - -
+   * - :doc:`036_release_2_1_repairs`
+     - fbb4b28 (m4)
+     - whole sign-off
+     - 0.68
+     - 0.00
+     - 0.079
+     - 79
+     - 0
+     - 1.95

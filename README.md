@@ -22,8 +22,8 @@ in `doc/interface.rst`.
 
 <img src="doc/images/layout.png" alt="routed layout" width="480">
 
-The picture is release 2.1's layout r3 (`make picture`, from the routed
-DEF of 3139baa), with the supply grid hidden: sample banks at the top
+The picture is release 2.1's layout m4 (`make picture`, from the routed
+DEF built by 6375c14), with the supply grid hidden: sample banks at the top
 of both macro columns, then the table copies, and the two gradient banks in
 the south of the datapath.
 
@@ -42,31 +42,33 @@ each one changed and its runs are given in the release notes chapter,
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean clone of 9973671 (the
-whole sign-off run and the project's own checks) and from the targets named
-in the third column on the same build.
+The figures of release 2.1 come from the whole sign-off of layout m4 with
+`--record` (6375c14) and from the targets named in the third column on the
+same build. `make signoff` on a clean clone of 6375c14 rebuilt the same
+layout (release notes). Release 2.0's figures are from the clean build of
+9973671.
 
-| target | required | measured by | release 2.0 |
-|---|---|---|---|
-| core clock, slow corner, 5% OCV, 3% uncertainty | 7.843 ns (127.5 MHz) | sign-off | setup +0.736 ns (`func`, `mbist`), +4.42 ns (`shift`) |
-| hold, slow and fast corners, every mode | at least 0 (+20 ps aimed) | sign-off | +0.072 ns fast, +0.149 ns typical, +0.261 ns slow |
-| throughput, sustained workload | 1 pixel a cycle | testbench | 1.00 |
-| normal and albedo after the bank read | within 36 core cycles | testbench, `check-latency-netlist` | 34 cycles, RTL and routed netlist |
-| pass-through latency | exactly 2 fabric cycles | testbench, `check-latency-netlist` | 2, RTL and routed netlist |
-| cell count | about 115,000 | sign-off, `cell-kinds` | 125,363 synthesized (122,762 without buffers and ties), 151,834 placed with 1,325 spares |
-| outline | 3:2 at 62% utilization | sign-off `goals`, floorplan check | 2923.2 x 1948.8 um, 62.5% placed with the spares |
-| static IR drop at the workload's power | 1.2% (the block's share) | sign-off | 0.54% VDD, 0.54% VSS |
-| static IR drop at 1.25 times peak | 1.5% | `power-ir` | 0.68% VDD, 0.67% VSS (typical) |
-| supply wires and vias at 1.25 times peak current | 60% of the LEF's DC limit (85% of it aimed) | `check-em`, `power-em` | 81.1% (Metal1 rails), 81.9% on the own analysis |
-| `clk_core` trunk, pin to first buffer tier | twice minimum width | `check-trunk` | 0.4 um on all 18 segments |
-| DRC (main rules), LVS, antennas | clean | sign-off | clean |
-| DRC, the kit's whole deck | clean, or a rule that needs the chip listed | `drc-deck` | main and extra rules clean, nine density rules left to the chip's fill |
-| memory BIST on the routed netlist | all 22 macros pass | `check-bist-netlist` | pass, two injected stuck bits found |
-| scan | every flop on a chain, spares aside | `check-scan` | 16 chains, 8,701 flops, 106 spare flops off the chains |
-| spare cells | fixed, whole, unused | `check-spares` | 53 groups, 18,367 um2, none used |
-| the same block at the chip | release 1.2's outline, pins and taps | `views-compare` | equal to release 1.2's abstract |
-| cells that drive nothing | none but spares | `check-unloaded` | none |
-| power, peak workload | at most 254 mW typical | sign-off, `power-reports` | 252.0 mW typical (sign-off), 205.8, 249.2 and 310.0 mW at slow, typical and fast |
+| target | required | measured by | release 2.1 (m4) | release 2.0 |
+|---|---|---|---|---|
+| core clock, slow corner, 5% OCV, 3% uncertainty | 7.843 ns (127.5 MHz), +0.660 ns aimed | sign-off | setup +0.681 ns (`func`, `mbist`), +4.72 ns (`shift`) | +0.736 ns, +4.42 ns |
+| hold, slow and fast corners, every mode | at least 0, release 1.2's +0.068 ns aimed | sign-off | +0.079 ns fast, +0.143 ns typical, +0.226 ns slow | +0.072, +0.149, +0.261 ns |
+| throughput, sustained workload | 1 pixel a cycle | testbench | 1.00 | 1.00 |
+| normal and albedo after the bank read | within 36 core cycles | testbench, `check-latency-netlist` | 34 cycles, RTL and routed netlist | 34 |
+| pass-through latency | exactly 2 fabric cycles | testbench, `check-latency-netlist` | 2, RTL and routed netlist | 2 |
+| cell count | about 115,000 | sign-off, `cell-kinds` | 124,934 synthesized (121,260 without buffers and ties), 151,119 placed with 1,325 spares | 125,363, 151,834 |
+| outline | 3:2 at 62% utilization | sign-off `goals`, floorplan check | 2923.2 x 1948.8 um, 1.954 mm2 of standard cells | the same, 1.978 mm2 |
+| static IR drop at the workload's power | 1.2% (the block's share) | sign-off | 0.52% VDD, 0.52% VSS | 0.54%, 0.54% |
+| static IR drop at 1.25 times peak | 1.5% | `power-ir` | not run on m4 | 0.68% VDD, 0.67% VSS |
+| supply wires and vias at 1.25 times peak current | 60% of the LEF's DC limit (85% of it aimed) | `check-em` | 92.2% VDD, 80.3% VSS (Metal1 rails); the aim is missed | 81.1% |
+| `clk_core` trunk, pin to first buffer tier | twice minimum width | `check-trunk` | 0.4 um on every segment | the same |
+| DRC (main rules), LVS, antennas | clean | sign-off | clean | clean |
+| DRC, the kit's whole deck | clean, or a rule that needs the chip listed | `drc-deck` | not run on m4 | nine density rules left to the chip's fill |
+| memory BIST on the routed netlist | all 22 macros pass | `check-bist-netlist` | pass, two injected stuck bits found | the same |
+| scan | every flop on a chain, spares aside | `check-scan` | 16 chains, 8,714 flops, 106 spare flops off the chains | 8,701 flops |
+| spare cells | fixed, whole, unused | `check-spares` | 53 groups, 18,367 um2, none used | the same |
+| the same block at the chip | release 1.2's outline, pins and taps | `views-compare` | not run on m4 | equal to release 1.2's abstract |
+| cells that drive nothing | none but spares | `check-unloaded` | none | none |
+| power, peak workload | at most 240 mW typical (release 2.1) | sign-off | 230.0 mW typical | 252.0 mW |
 
 The block is one level, so no flat timing across a hierarchy applies.
 
@@ -75,18 +77,23 @@ The block is one level, so no flat timing across a hierarchy applies.
 The repository builds release 2.1's RTL, which is not released. Table
 copy 0 reads only when a pixel's row differs from the one at its pins
 (960d6b1), so its reads in the peak window fall from 5,120 to 620 a macro.
-Its layout r3 (run record "Release 2.1 layouts") meets every target:
-233.2 mW in sign-off (target 240), 268.2 mW with counted macro accesses
-(release 2.0: 288.3), setup +0.710 ns, hold +0.084 ns, 150,255 cells on
-1.955 mm2, supply current 79.7%, drop 0.540%. `make signoff` on a clean
-clone of 8242c8f gave SIGNOFF PASS (30 passed) and 10 of 10 own checks.
-`--release`, the views with `views-compare` and the power reports also
-pass there; the whole deck has not run, so release 2.1 is not cut.
+Three faults of that RTL are mended: a ready of the AXI4-Lite slave that
+rose while the core was in reset (677d32c), `ct_sol` left high after a BIST
+flush (b1887e0), and `A_BIST_EN` changing next to a BIST access at a core
+reset (21d536b). The flow's constraints bound the BIST request as sign-off
+does (5973577). The mended RTL was laid out once more (run record "Release
+2.1 repairs"). Its layout m4 passed the whole sign-off with `--record`
+(SIGNOFF PASS, 30 passed) and meets every target but the supply current
+aim, at 92.2% against 85%. The whole deck, the views and the power reports
+have not run on m4, so release 2.1 is not cut.
 
 ## Open
 
-The clean build of release 2.0 passes the whole sign-off and the own
-checks. One fault of the sign-off tool stands in `signoff/pending`:
+Release 2.1's layout m4 misses the supply current aim: `check-em` reads
+92.2% of the derated limit on one VDD Metal1 rail (aim 85%). The current
+runs along the rail between two TopMetal1 straps rather than into its
+cells, so moving cells off it gained 2.6 points (run record "Release 2.1
+repairs"). One fault of the sign-off tool stands in `signoff/pending`:
 
 - `parasitics_cross_point`. Sign-off's extractor splits a routed net where
   four wire ends of one layer and a via meet at one point. The flow routes
@@ -94,20 +101,26 @@ checks. One fault of the sign-off tool stands in `signoff/pending`:
 
 Weaknesses found and not mended:
 
-- The supply current margin rests on one placement draw and one grid
-  solver: other draws read 108.6% (release 2.0) and 101.8% (release 2.1).
+- The supply current rests on the placement draw and one grid solver:
+  draws have read 79.5% to 108.6%, and the mended RTL's draws 86.2% to
+  94.8%.
+- The SRAMs' clock lead over the registers depends on the latency that the
+  clock tree builder reaches, which moved by 0.4 ns between two netlists.
+  The tree is now built of buffers, and m4 meets setup by 0.021 ns over
+  the +0.660 ns aimed.
 - Sign-off's timer charges a macro access at the product of two strobes
   that are one signal, so its power is low by about 36 mW (power chapter).
 - Fast hold moves by about 0.02 ns between draws and power by up to 4 mW,
   while release 2.0 is 4 ps over release 1.2's hold and 2 mW under the
   power cap.
-- The SRAMs see the clock 1.17 to 1.28 ns ahead of the flops' mean at the
-  slow corner, past the plan's 1.0 ns. Sign-off passes at every SRAM pin.
+- The SRAMs saw the clock 1.17 to 1.28 ns ahead of the flops' mean at the
+  slow corner in release 2.0, past the plan's 1.0 ns. The lead was not
+  measured on m4. Sign-off passes at every SRAM pin.
 - Two mutants that no test at the ports can see survive the mutant check,
   which still passes.
 - A fix on the spare group farthest from its cells (392 um) adds up to
   about 0.65 ns to a path.
-- The fast corner's grid currents were not judged in release 2.0.
+- The fast corner's grid currents were not judged in release 2.0 or 2.1.
 - The SRAM power and the drop near the macros are estimates.
 - No test shows a line error meeting the write that starts a run, or a
   flag lost at the error counts' saturation.
@@ -148,6 +161,12 @@ described in [tools/README.rst](tools/README.rst).
 
 ## Closed
 
+Release 2.1's mended RTL closes a ready rising with the core in reset, a
+`ct_sol` high with `ct_valid` low after a BIST flush, and `A_BIST_EN`
+changing next to a BIST access at a core reset, each with a testbench case
+that fails on the RTL before the mend and a planted fault that undoes it.
+The flow bounds the BIST request as sign-off does.
+
 Release 2.0 closes the following, each with its run in the release notes:
 
 - setup of at least +0.660 ns (+0.736 ns), fast hold of at least release
@@ -161,5 +180,6 @@ Release 2.0 closes the following, each with its run in the release notes:
 - the proof of the layout against the RTL with the LINE_ERROR change
   (`eco_equiv` left the pending list)
 
-The figures in this file are those of the clean build of 9973671 and are
-recorded in `runs/signoff.csv`, but for those of release 2.1 above.
+The release 2.1 figures in this file are those of the whole sign-off
+recorded at 6375c14 (`runs/signoff.csv`). The release 2.0 figures are
+those of the clean build of 9973671.
