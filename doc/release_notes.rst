@@ -52,13 +52,29 @@ Release 2.1, in work
 --------------------
 
 Release 2.1 lowers the peak workload's power with a table read skip at
-release 2.0's outline, pins, taps, supply grid, clock trunk and margins. It
-is not cut. Its layout r3 meets every target, its whole sign-off passed
-with ``--record`` (8242c8f), and ``make signoff`` on a clean clone of
-8242c8f gave ``SIGNOFF PASS`` (30 passed) and 10 of 10 own checks, as did
-``--release``, ``views-compare`` and ``make power-reports`` on that build;
-the whole deck has not run on it (run record "Release 2.1 layouts").
+release 2.0's outline, pins, taps, supply grid, clock trunk and margins,
+and mends three faults of its RTL and one of its implementation
+constraints. It is not cut. Its layout m4, built from the mended RTL, passed
+the whole sign-off with ``--record`` (6375c14, SIGNOFF PASS, 30 passed) at
+setup +0.681 ns, fast hold +0.079 ns and 230.0 mW, and ``make signoff`` on
+a clean clone of 6375c14 rebuilt the same routed DEF (sha256
+65e757a788f66ea8). It misses the supply current aim, at 92.2% against 85%
+of the derated limit. The whole deck, the views and the power reports have
+not run on m4 (run records "Release 2.1 layouts" and "Release 2.1
+repairs").
 
+- Mends: each ready of the AXI4-Lite slave is gated by ``link_ready``, a
+  core register that takes the core reset only at core edges that
+  ``clk_axi`` shares (677d32c); ``ct_sol`` is loaded with the beat's valid
+  on every edge (b1887e0); ``A_BIST_EN`` clears at the first core edge of a
+  core reset (21d536b); the flow bounds the BIST request at 4.0 ns as
+  ``func`` does (5973577). The ready ports' paths from ``clk_core`` have two
+  core periods in ``func`` and ``mbist`` (:doc:`constraints`). Each RTL
+  mend has a testbench case and a planted fault (:doc:`verification`).
+- Layout: the clock tree is built of buffers and the BIST request's port
+  buffer is kept (696318d), and one buffer leaves the hot VDD rail
+  (fbb4b28). Layout r3 of the unmended RTL and its ten rail moves
+  (544bebd) are at 8242c8f, where they still build.
 - Baseline: accesses, counted macro power, power by unit and kind and the
   table copies' enable slack of release 2.0 (run record "Power baseline of
   release 2.0"). The timer's macro power is low by about 36 mW in releases
@@ -70,8 +86,9 @@ the whole deck has not run on it (run record "Release 2.1 layouts").
 - Implementation changes tried: routed power recovery, a clock tree of
   smaller buffers, launch buffers on rows of their own, a lower placement
   density, and cells moved off hot rails before and after the routed
-  repair. Only the last is kept (544bebd): ten cells leave two Metal1 rails
-  that ran over the current limit on the first layout.
+  repair. Only the last was kept for r3 (544bebd), where ten cells left two
+  Metal1 rails that ran over the current limit. The step now holds m4's
+  list of one cell.
 
 Release 2.0
 -----------

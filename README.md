@@ -85,7 +85,9 @@ does (5973577). The mended RTL was laid out once more (run record "Release
 2.1 repairs"). Its layout m4 passed the whole sign-off with `--record`
 (SIGNOFF PASS, 30 passed) and meets every target but the supply current
 aim, at 92.2% against 85%. The whole deck, the views and the power reports
-have not run on m4, so release 2.1 is not cut.
+have not run on m4, so release 2.1 is not cut. The rail moves of layout r3, from
+before the mends, are kept in `eco/rail_moves_r3.tcl` and run in the flow
+at 8242c8f, where r3 still builds.
 
 ## Open
 
