@@ -56,10 +56,14 @@ release 2.0's outline, pins, taps, supply grid, clock trunk and margins,
 and mends three faults of its RTL and one of its implementation
 constraints. It is not cut. Its layout m4, built from the mended RTL, passed
 the whole sign-off with ``--record`` (6375c14, SIGNOFF PASS, 30 passed) at
-setup +0.681 ns, fast hold +0.079 ns and 230.0 mW, and ``make signoff`` on
-a clean clone of 6375c14 rebuilt the same routed DEF (sha256
-65e757a788f66ea8). It misses the supply current aim, at 92.2% against 85%
-of the derated limit. The whole deck, the views and the power reports have
+setup +0.681 ns, fast hold +0.079 ns and 230.0 mW. ``make signoff`` on a
+clean clone of 6375c14 with an empty HOME gave ``SIGNOFF PASS`` (30
+passed) and 10 of 10 own checks on the same routed DEF (sha256
+65e757a788f66ea8). ``make views views-check`` passed, ``views-compare``
+found the abstract equal to release 1.2's, and ``make power-reports`` gave
+187.1, 227.2 and 281.5 mW at slow, typical and fast. The own grid analysis
+at 1.25 times the typical power read 0.655% drop at VDD and 0.646% at VSS. It misses the supply
+current aim, at 92.2% against 85% of the derated limit. The whole deck has
 not run on m4 (run records "Release 2.1 layouts" and "Release 2.1
 repairs").
 

@@ -44,8 +44,9 @@ each one changed and its runs are given in the release notes chapter,
 
 The figures of release 2.1 come from the whole sign-off of layout m4 with
 `--record` (6375c14) and from the targets named in the third column on the
-same build. `make signoff` on a clean clone of 6375c14 rebuilt the same
-layout (release notes). Release 2.0's figures are from the clean build of
+same build. `make signoff` on a clean clone of 6375c14 with an empty HOME
+gave SIGNOFF PASS (30 passed) and 10 of 10 own checks on the same routed
+DEF (sha256 65e757a788f66ea8). Release 2.0's figures are from the clean build of
 9973671.
 
 | target | required | measured by | release 2.1 (m4) | release 2.0 |
@@ -58,17 +59,17 @@ layout (release notes). Release 2.0's figures are from the clean build of
 | cell count | about 115,000 | sign-off, `cell-kinds` | 124,934 synthesized (121,260 without buffers and ties), 151,119 placed with 1,325 spares | 125,363, 151,834 |
 | outline | 3:2 at 62% utilization | sign-off `goals`, floorplan check | 2923.2 x 1948.8 um, 1.954 mm2 of standard cells | the same, 1.978 mm2 |
 | static IR drop at the workload's power | 1.2% (the block's share) | sign-off | 0.52% VDD, 0.52% VSS | 0.54%, 0.54% |
-| static IR drop at 1.25 times peak | 1.5% | `power-ir` | not run on m4 | 0.68% VDD, 0.67% VSS |
-| supply wires and vias at 1.25 times peak current | 60% of the LEF's DC limit (85% of it aimed) | `check-em` | 92.2% VDD, 80.3% VSS (Metal1 rails); the aim is missed | 81.1% |
+| static IR drop at 1.25 times peak | 1.5% | `power-ir` | 0.66% VDD, 0.65% VSS (typical) | 0.68% VDD, 0.67% VSS |
+| supply wires and vias at 1.25 times peak current | 60% of the LEF's DC limit (85% of it aimed) | `check-em`, `power-em` | 92.2% VDD, 80.3% VSS (Metal1 rails), 93.8% VDD on the own analysis; the aim is missed | 81.1%, 81.9% |
 | `clk_core` trunk, pin to first buffer tier | twice minimum width | `check-trunk` | 0.4 um on every segment | the same |
 | DRC (main rules), LVS, antennas | clean | sign-off | clean | clean |
 | DRC, the kit's whole deck | clean, or a rule that needs the chip listed | `drc-deck` | not run on m4 | nine density rules left to the chip's fill |
 | memory BIST on the routed netlist | all 22 macros pass | `check-bist-netlist` | pass, two injected stuck bits found | the same |
 | scan | every flop on a chain, spares aside | `check-scan` | 16 chains, 8,714 flops, 106 spare flops off the chains | 8,701 flops |
 | spare cells | fixed, whole, unused | `check-spares` | 53 groups, 18,367 um2, none used | the same |
-| the same block at the chip | release 1.2's outline, pins and taps | `views-compare` | not run on m4 | equal to release 1.2's abstract |
+| the same block at the chip | release 1.2's outline, pins and taps | `views-compare` | equal to release 1.2's abstract | the same |
 | cells that drive nothing | none but spares | `check-unloaded` | none | none |
-| power, peak workload | at most 240 mW typical (release 2.1) | sign-off | 230.0 mW typical | 252.0 mW |
+| power, peak workload | at most 240 mW typical (release 2.1) | sign-off, `power-reports` | 230.0 mW typical (sign-off), 187.1, 227.2 and 281.5 mW at slow, typical and fast | 252.0 mW (sign-off) |
 
 The block is one level, so no flat timing across a hierarchy applies.
 
@@ -84,8 +85,10 @@ reset (21d536b). The flow's constraints bound the BIST request as sign-off
 does (5973577). The mended RTL was laid out once more (run record "Release
 2.1 repairs"). Its layout m4 passed the whole sign-off with `--record`
 (SIGNOFF PASS, 30 passed) and meets every target but the supply current
-aim, at 92.2% against 85%. The whole deck, the views and the power reports
-have not run on m4, so release 2.1 is not cut. The rail moves of layout r3, from
+aim, at 92.2% against 85%. `make signoff` on a clean clone of 6375c14
+gave SIGNOFF PASS (30 passed) and 10 of 10 own checks, and the views with
+`views-compare` and the power reports pass on m4. The whole deck has not
+run on m4, so release 2.1 is not cut. The rail moves of layout r3, from
 before the mends, are kept in `eco/rail_moves_r3.tcl` and run in the flow
 at 8242c8f, where r3 still builds.
 
