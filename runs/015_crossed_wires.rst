@@ -167,3 +167,66 @@ The slow corner's SPEF holds the same six resistors as before, with
 
 The sign-off version has not changed, so the tool row and the reroute step
 stay. DRC and LVS were not run on the copy.
+
+Retry with sign-off 1.6d on release 2.1's layout m4
+---------------------------------------------------
+
+The installed sign-off was still 1.6d. The flow's reroute step found no
+point on m4 (``reroute: 0 nets with four wire ends and a via at one
+point``), and its whole sign-off passed the parasitics check (3 of 3
+items, 483 s). A copy of m4's routed DEF was made with the netlist and GDS
+unchanged. Net ``_094465_`` has a Via1 at (2051.04, 1695.54) um, on
+``_227665_`` A2, where three Metal2 segments end: a 4.2 um drop up to the
+driver ``_210583_`` Y, a 2.1 um segment down to a Via2 and a 0.96 um
+segment east to a Via1 on ``_210992_`` A. Only this net's routing was
+rewritten, in the order of ``stub_crossed.def``: the drop first, then the
+segments down and east, then a 0.48 um segment from below on the net's own
+wire. The geometry is that of the release 1.0 copy. The one difference is
+that the drop lands on the driver's output, as the drop to ``Q_N`` did on
+497f8c6, and not on a load.
+
+The query of ``make checks-cases`` found this point and no other in the
+copy (``reroute: _094465_ has four wire ends and a via at Metal2 2051040
+1695540``), and none in m4's DEF (``crossed nets: 0``).
+
+The parasitics check ran alone on the copy with ``-j 4``. The net is split
+at every corner.
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 567 s
+           fail slow_1p08V_125C: 1 of 156478 loaded nets have no or partial parasitics (unrouted or open?): _094465_
+           fail typ_1p20V_25C: 1 of 156478 loaded nets have no or partial parasitics (unrouted or open?): _094465_
+           fail fast_1p32V_m40C: 1 of 156478 loaded nets have no or partial parasitics (unrouted or open?): _094465_
+
+In the slow corner's SPEF the driver and its drop form a node of their own
+(``*85719:6``). The three loads are joined to each other at the point
+(``*85719:12``) but have no path to the driver:
+
+.. code-block:: text
+
+   m4                                       copy with the crossed point
+   1 *338042:Y *85719:6 21.936              1 *338042:Y *85719:6 21.936
+   2 *85719:6 *353741:A2 20                 2 *353741:A2 *85719:12 20
+   3 *85719:6 *85719:21 42.9568             3 *85719:12 *85719:22 42.9568
+   4 *85719:21 *338439:A2 20                4 *85719:22 *338439:A2 20
+   5 *85719:6 *338438:A 20.5104             5 *85719:12 *85719:29 0.2992
+                                            6 *85719:12 *338438:A 20.5104
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Points found by the query
+     - Parasitics, sign-off 1.6d
+   * - Release 2.1, m4
+     - 0
+     - pass, 3 of 3 items (483 s, whole sign-off)
+   * - Same layout with ``_094465_`` rewritten
+     - 1
+     - fail, ``_094465_`` partial at each corner (567 s)
+
+Sign-off 1.6d still splits a net in this form on the current layout, so
+the tool row and the reroute step stay. The parasitics check was not run
+again alone on the unmodified m4 DEF, and DRC and LVS were not run on the
+copy.
