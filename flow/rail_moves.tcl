@@ -1,13 +1,20 @@
-# Cells moved off Metal1 supply rails whose current ran over the limit on the
-# routed layout (the grid analysis at 1.25 times the workload's current, run
-# record "Release 2.1 layouts"). The grid stays release 2.0's, so the cells
-# that load those rails most go to a row with other rails, above or below
-# their place, and their neighbours make room. The step comes after the
-# routed repair, so that the rest of the layout stays as repaired. A cell
-# that is not on the row it is listed from stops the step, since the list
-# then belongs to another placement.
+# Cells moved off a Metal1 supply rail whose current ran over the aimed 85%
+# of the derated limit on the routed layout (the grid analysis at 1.25 times
+# the workload's current). The VDD rail at 1217.16 um carries the datapath's
+# load west of the east column's channel from the channel's stacks, so the
+# cells that load it most within 90 um of the channel go to a row with other
+# rails, above or below their place, and their neighbours make room. The step
+# comes after the routed repair, so that the rest of the layout stays as
+# repaired. A cell that is not on the row it is listed from stops the step,
+# since the list then belongs to another placement.
 set rail_moves {
   rebuffer20781 1213.38 1209.60
+  {u_pixel_pipe.g_fit_pass[1].u_fit.g_component[1].total_q[18]$_DFF_P_} 1213.38 1209.60
+  {u_pixel_pipe.g_fit_pass[1].u_fit.g_component[1].total_q[17]$_DFF_P_} 1217.16 1220.94
+  {u_pixel_pipe.g_fit_pass[1].u_fit.g_component[0].total_q[22]$_DFF_P_} 1217.16 1220.94
+  {u_pixel_pipe.g_fit_pass[1].u_fit.g_component[0].total_q[24]$_DFF_P_} 1213.38 1209.60
+  {u_pixel_pipe.g_delay[15].g_samples.samples_q[58]$_DFF_P_} 1217.16 1220.94
+  {u_pixel_pipe.g_delay[15].g_samples.samples_q[54]$_DFF_P_} 1217.16 1220.94
 }
 
 if {[llength $rail_moves] == 0} {
