@@ -84,6 +84,13 @@ Layouts
      - 230.0
      - 0.52/0.52%
      - 92.2/80.3%
+   * - m5
+     - six flops moved off the same rail
+     - +0.680
+     - +0.079
+     - 230.0
+     - 0.52/0.52%
+     - 72.4/80.4%
 
 m1 missed setup on 393 endpoints under +0.660 ns, most from the light
 vectors into the select passes' dot products (148) and through the delay
@@ -122,11 +129,69 @@ its cells. On r3 the same segment carries 0.15 mA. Moving the one
 reading to 92.2%, which stays over the 85% aimed at. The derated limit
 itself holds, and ``check-em`` passes.
 
-What was not tried
-------------------
+Supply current
+--------------
 
-No change of the supply grid was tried for the through current, because
-the grid is release 2.0's and the hand-off views are compared with it. No
-other draw was made for the rail alone. m2's layout met 86.2%, and the
-spread between draws (79.5% to 101.8% on release 2.1's RTL) is larger than
-the gap.
+m4 stayed over the aim on the same rail. The rail's voltage in the grid
+analysis rises eastward, from 1.19575 V at the strap at 2111.43 um to
+1.19693 V at 2590 um, so its current runs west, out of the channel and into
+the datapath. The cells on the rail between 1900 and 2129 um draw 206 uW,
+the most of any rail in the channel's rows (22 to 181 uW on the others),
+and the rail carries 169 uA at the channel's mouth where its neighbours carry
+30 to 108 uA. The solver joins the supply pins of every cell on a rail, so a
+row of decaps makes the rail about nine times stiffer than its metal (a
+0.27 mV difference drove 0.19 mA over 40 um, which 12.3 ohm of rail would
+not). Along such a rail, the channel's stacks feed a load well inside the
+datapath.
+
+Four changes of the grid were tried first, each on a copy of m4's routed
+DEF with sign-off's ``ir`` check alone, since the grid analysis reads only
+the supply nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change on a copy of m4
+     - ``check-em`` VDD/VSS
+     - drop VDD/VSS
+   * - none (m4)
+     - 92.2/80.3%
+     - 0.52/0.52%
+   * - a VDD and a VSS Metal5 strap across the east channel, from the
+       datapath trunk to the core's edge, joined to every TopMetal1 strap
+       of their net
+     - 91.1/79.8%
+     - 0.52/0.52%
+   * - four-cut rail stacks from 1990 to 2129 um
+     - 97.7/79.5%
+     - 0.54/0.53%
+   * - four-cut rail stacks everywhere
+     - 123.5/113.4%
+     - 0.54/0.51%
+   * - one-cut rail stacks everywhere (Via1 to Via4)
+     - 90.1/74.3%
+     - 0.61/0.62%
+
+The added Metal5 strap carried 0.25 mA but left the rail's voltage as it
+was, because the channel's 21 stiff rails outweigh two or three Metal5
+straps. Stronger stacks tie the rails closer to the straps and make them
+carry more of the grid's current, and single cuts gain two points at a
+higher drop. None of these went into the layout. The channel's Metal5
+holds 41 mm of signal wire, and no lane for a strap was free over more than
+20 um, so a strap could not be added after routing either.
+
+m5 takes the load off instead. The step that moves cells off a rail
+(``flow/rail_moves.tcl``) now also moves six flops within 90 um of the
+channel, four of the fit totals and two of the sample delay line (88 uW),
+to the rows above or below. Legalising put three other flops on the rail in
+their place. The rail's reading fell to 72.4%, the VSS reading stands at
+80.4%, and setup, hold, power and drop are within 1 ps, 1 ps, 0.1 mW and
+0.01% of m4's. The placement up to the routed repair is m4's (the placed
+DEF is the same, sha256 e822d8d5eca81be7).
+
+Not checked
+-----------
+
+The spread between draws on release 2.1's RTL (79.5% to 101.8%) remains.
+m5's margin rests on a list of cells that belongs to this placement, and
+the step stops when a listed cell is not where the list says.

@@ -13,8 +13,8 @@ tarnow_pse,hold_slack_ns,0.079055
 tarnow_pse,max_delays_ns,14
 tarnow_pse,multicycles,4
 tarnow_pse,period_ns,7.843
-tarnow_pse,power_mw,229.948
-tarnow_pse,setup_slack_ns,0.680695
+tarnow_pse,power_mw,229.958
+tarnow_pse,setup_slack_ns,0.680429
 tarnow_pse,synth_cells,124934
 tarnow_pse,timed_endpoints,69118
-tarnow_pse,wire_length_um,9.4046e+06
+tarnow_pse,wire_length_um,9.40469e+06
