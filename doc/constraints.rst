@@ -244,7 +244,7 @@ Each exception of a mode starts at the asynchronous inputs, or at
 ``clk_core`` for the multicycle path, and ends at the pins that its paths
 reach. The table below gives these endpoints for release 2.1, from
 ``make exception-endpoints`` on the output of the whole sign-off run of its
-layout m4 (fbb4b28), whose figures ``runs/signoff.csv`` holds from 6375c14
+layout m5 (3177a15), whose figures ``runs/signoff.csv`` holds from 652924b
 on. It reads the effective SDC of each mode at the slow corner, with the
 routed layout, parasitics and SRAM views of that run. The false and
 multicycle paths are left out while the paths are counted and the maximum

@@ -158,7 +158,7 @@ The chip's TopMetal2 grid must land on all twenty taps of each copy. The
 static IR drop is shared between the two levels as :doc:`power` gives it.
 The chip's grid, from its bumps down to the taps, may drop at most 0.4% of
 the supply at the peak workload's power. The whole sign-off of release
-2.1's layout m4 (6375c14) gave 230.0 mW for one copy at the peak workload
+2.1's layout m5 (652924b) gave 230.0 mW for one copy at the peak workload
 and the typical corner (release 2.0: 252.0 mW).
 
 Metal fill
@@ -244,7 +244,7 @@ which can take setup or hold margin. No extraction with fill was run, and
 the size of this effect is not known.
 
 What the chip has for it is the slack of the whole sign-off of release
-2.1's layout m4 with ``--record`` (6375c14, run record "Release 2.1
+2.1's layout m5 with ``--record`` (652924b, run record "Release 2.1
 repairs"; release 2.1 is not yet cut), with 5% OCV and the block's clock
 uncertainty. Release 2.0's figures (clean clone of
 9973671) are given beside it.
@@ -255,12 +255,12 @@ uncertainty. Release 2.0's figures (clean clone of
    * - check
      - modes
      - corner
-     - worst slack, 6375c14 (ns)
+     - worst slack, 652924b (ns)
      - release 2.0 (ns)
    * - setup
      - ``func``, ``mbist``
      - slow
-     - +0.681
+     - +0.680
      - +0.736
    * - setup
      - ``shift``
@@ -275,7 +275,7 @@ uncertainty. Release 2.0's figures (clean clone of
    * - hold
      - every mode
      - typical
-     - +0.143
+     - +0.142
      - +0.149
    * - hold
      - every mode
@@ -358,7 +358,7 @@ and the SRAM macros are not on the chains.
 The 16 chains run from ``test_si[i]`` to ``test_so[i]``, and no chain
 inverts. Each scan end has 40% of its clock's period as its budget (16 ns
 in shift). The lengths below were traced through the routed netlist of
-release 2.1's layout m4 (6375c14) by the scan check of ``make checks``:
+release 2.1's layout m5 (652924b) by the scan check of ``make checks``:
 
 .. list-table::
    :header-rows: 1

@@ -611,3 +611,12 @@ hold at the worst corner. A dash is a figure that the stage does not give.
      - 79
      - 0
      - 1.95
+   * - :doc:`036_release_2_1_repairs`
+     - 3177a15 (m5)
+     - whole sign-off
+     - 0.68
+     - 0.00
+     - 0.079
+     - 79
+     - 0
+     - 1.95
