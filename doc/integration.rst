@@ -245,7 +245,7 @@ the size of this effect is not known.
 
 What the chip has for it is the slack of the whole sign-off of release
 2.1's layout m5 with ``--record`` (652924b, run record "Release 2.1
-repairs"; release 2.1 is not yet cut), with 5% OCV and the block's clock
+repairs"; release 2.1 is cut at that commit), with 5% OCV and the block's clock
 uncertainty. Release 2.0's figures (clean clone of
 9973671) are given beside it.
 

@@ -561,7 +561,7 @@ peak workload at the typical corner (252.01 - 83.83 + 120.16 mW), against
 sign-off's own 252.0 mW. Taking the timer's whole macro figure of 86.53 mW
 off instead would also remove the other pins' energy and give 285.6 mW.
 
-Release 2.1 is in work. On its first layout, r1 (run record "Release 2.1
+On release 2.1's first layout, r1 (run record "Release 2.1
 layouts"), sign-off's power step reads 233.23 mW with 69.53 mW of macros,
 and ``make table-reads`` on the RTL of 960d6b1 counts copy 0's macros at
 620 reads each in the window. The same steps then give:

@@ -1,10 +1,10 @@
 Release notes
 =============
 
-``tarnow_pse`` has four releases. A release is a commit whose clean clone
+``tarnow_pse`` has five releases. A release is a commit whose clean clone
 passed ``make signoff``, and its figures are those of that run or of the
-runs named beside them on the same build. The repository builds the RTL of
-release 2.1, which is in work.
+runs named beside them on the same build. The repository builds release
+2.1.
 
 RTL freeze
 ----------
@@ -48,24 +48,24 @@ The first four change no function at the ports, and the locked testbench
 passes on each. The last three mend the ports' behaviour where it broke the
 documents, and the testbench has a case for each.
 
-Release 2.1, in work
---------------------
+Release 2.1
+-----------
 
 Release 2.1 lowers the peak workload's power with a table read skip at
 release 2.0's outline, pins, taps, supply grid, clock trunk and margins,
 and mends three faults of its RTL and one of its implementation
-constraints. It is not cut. Its layout m4, built from the mended RTL, passed
-the whole sign-off with ``--record`` (6375c14, SIGNOFF PASS, 30 passed) at
-setup +0.681 ns, fast hold +0.079 ns and 230.0 mW. ``make signoff`` on a
-clean clone of 6375c14 with an empty HOME gave ``SIGNOFF PASS`` (30
+constraints. Release 2.1 is commit 652924b. Its layout m5, built from the mended RTL, passed
+the whole sign-off with ``--record`` (652924b, SIGNOFF PASS, 30 passed) at
+setup +0.680 ns, fast hold +0.079 ns and 230.0 mW. ``make signoff`` on a
+clean clone of 652924b with an empty HOME gave ``SIGNOFF PASS`` (30
 passed) and 10 of 10 own checks on the same routed DEF (sha256
-65e757a788f66ea8). ``make views views-check`` passed, ``views-compare``
+c1c210a39fdae99a). ``make views views-check`` passed, ``views-compare``
 found the abstract equal to release 1.2's, and ``make power-reports`` gave
-187.1, 227.2 and 281.5 mW at slow, typical and fast. The own grid analysis
-at 1.25 times the typical power read 0.655% drop at VDD and 0.646% at VSS. It misses the supply
-current aim, at 92.2% against 85% of the derated limit. The whole deck has
-not run on m4 (run records "Release 2.1 layouts" and "Release 2.1
-repairs").
+187.1, 227.2 and 281.6 mW at slow, typical and fast. The own grid analysis
+at 1.25 times the typical power read 0.656% drop at VDD and 0.646% at VSS,
+and 73.8% (VDD) and 80.3% (VSS) of the derated current limit. ``check-em``
+on sign-off's currents read 72.4% and 80.4%, under the 85% aimed. The kit's whole deck (``make drc-deck``) failed no
+rule and left the nine density rules that the chip's fill meets (run records "Release 2.1 layouts" and "Release 2.1 repairs").
 
 - Mends: each ready of the AXI4-Lite slave is gated by ``link_ready``, a
   core register that takes the core reset only at core edges that
@@ -76,8 +76,9 @@ repairs").
   core periods in ``func`` and ``mbist`` (:doc:`constraints`). Each RTL
   mend has a testbench case and a planted fault (:doc:`verification`).
 - Layout: the clock tree is built of buffers and the BIST request's port
-  buffer is kept (696318d), and one buffer leaves the hot VDD rail
-  (fbb4b28). Layout r3 of the unmended RTL and its ten rail moves
+  buffer is kept (696318d), and one buffer (fbb4b28) and six flops
+  (3177a15) leave the VDD rail at 1217.16 um beside the east column's
+  channel. Layout r3 of the unmended RTL and its ten rail moves
   (544bebd) are at 8242c8f, where they still build.
 - Baseline: accesses, counted macro power, power by unit and kind and the
   table copies' enable slack of release 2.0 (run record "Power baseline of
@@ -91,8 +92,9 @@ repairs").
   smaller buffers, launch buffers on rows of their own, a lower placement
   density, and cells moved off hot rails before and after the routed
   repair. Only the last was kept for r3 (544bebd), where ten cells left two
-  Metal1 rails that ran over the current limit. The step now holds m4's
-  list of one cell.
+  Metal1 rails that ran over the current limit. The step now holds m5's
+  list of seven cells. A Metal5 strap across a channel and rail stacks of
+  one or four cuts were tried on copies of m4's routed DEF and not kept.
 
 Release 2.0
 -----------
@@ -447,7 +449,8 @@ copy of the release 1.0 layout with one such point, in three runs, the
 last on release 1.0 built again for release 2.0. Two copies of a release
 2.0 layout with a point of a similar form, the drop not listed first,
 passed its parasitics check, so the failing form was not reproduced there.
-The flow routes such nets again and stops if one is left, so the sign-off
+A copy of release 2.1's m4 with the failing form, the drop listed first,
+split the net at every corner with sign-off 1.6d. The flow routes such nets again and stops if one is left, so the sign-off
 run passes. Whether the extractor splits nets at other points is not
 known.
 
